@@ -315,7 +315,8 @@ Floorplan
 
 The core is a 2:1 rectangle with the long edge north, about 190 x 95 um at
 46% utilization (see Sizes and margins). The outline is fixed at RTL freeze
-from the synthesized area with scan flops.
+from the synthesized area with scan flops: core 198.774 x 99.360 um, die
+203.094 x 103.680 um (see Area and outline).
 
 The texture cache abuts the north edge with no channel. Every wide interface
 therefore lies on that edge, in the cache's pin order from west to east:
@@ -440,6 +441,17 @@ The flops are counted at the scan flop's size, because the swap happens after
 placement and must find room where the flops stand. At 46% the core needs
 8,170 / 0.46 = 17,760 um2. A 2:1 rectangle of that area is
 sqrt(2 x 17,760) = 188 um by 94 um, so about 190 x 95 um.
+
+The outline was fixed at RTL freeze (commit 47a1276) from that commit's
+synthesis: 6,153.8 um2 of cells, 555.4 um2 more once every flop is a scan
+flop, and 2,294.0 um2 of macros, 9,003.2 um2 in all. At 46% that needs
+19,572 um2, and a 2:1 rectangle of it is 197.85 x 98.93 um. Rounded up to
+whole row pairs (0.54 um) and sites (0.054 um), the core is
+198.774 x 99.360 um (19,750 um2, 45.6% at the freeze). The die adds a margin
+of 2.16 um on each side, a common multiple of the row height and the M4
+pitch, so it is 203.094 x 103.680 um (21,057 um2). The flow holds these
+figures fixed and reports the utilization that each synthesis gives in
+them against 46%.
 
 Pins
 ----

@@ -105,3 +105,11 @@ min = 500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 2:1 core 198.774 x 99.360 um at 46% of the
+# frozen synthesis (cells, scan flops and macros), 2.16 um die margin, so
+# die 203.094 x 103.680 um
+[[goal]]
+figure = "die_area_um2"
+min = 20950
+max = 21160
