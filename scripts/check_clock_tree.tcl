@@ -99,48 +99,112 @@ if {$routed} {
   puts "check_clock_tree: extracting the routed parasitics"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Pass the extraction to the timer through a SPEF
+  # extract_parasitics only stores the wires in the database. Without the
+  # SPEF read back, the timer times every net with no wire, and a tree with
+  # long leaf nets reads far earlier than it is.
+  set channel [file tempfile spef check_clock_tree.spef]
+  close $channel
+  set status [catch {
+    write_spef $spef
+    foreach corner [dict keys $corners] {
+      read_spef -corner $corner $spef
+    }
+  } error]
+  file delete $spef
+  if {$status} {
+    fail "cannot pass the extracted parasitics to the timer: $error"
+  }
 } else {
   puts "check_clock_tree: estimating parasitics from the placement (no routing in the design)"
   estimate_parasitics -placement
 }
 
-# Take the late rising arrival of each register clock pin at each corner
+# Find the register clock pins of each tree
 # Clock gates and macros are left out, since they are not registers.
+proc registers {clock edge} {
+  set found {}
+  foreach pin [all_registers -clock_pins -${edge}_clock [get_clocks $clock]] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+foreach clock $clocks {
+  set pins($clock) [registers $clock rise]
+  if {[llength $pins($clock)] == 0} {
+    fail "no register takes $clock"
+  }
+  set falling [llength [registers $clock fall]]
+  if {$falling} {
+    fail "$falling registers take the falling edge of $clock, which this check does not measure"
+  }
+  puts "check_clock_tree: $clock reaches [llength $pins($clock)] register clock pins"
+}
+
+# Check that the leaf nets carry wire parasitics
+foreach clock $clocks {
+  set nets {}
+  foreach pin $pins($clock) {
+    set net [$pin net]
+    dict set nets [get_full_name $net] $net
+  }
+  foreach corner [dict keys $corners] {
+    set bare 0
+    dict for {name net} $nets {
+      if {[$net wire_capacitance [sta::find_scene $corner] max] <= 0} {
+        incr bare
+      }
+    }
+    if {$bare} {
+      fail "$bare of the [dict size $nets] leaf nets of $clock have no wire capacitance at the $corner corner"
+    }
+  }
+  puts "check_clock_tree: $clock leaf nets carry wire capacitance ([dict size $nets] nets)"
+}
+
+# Take each register's clock arrival at each corner
+# The arrival is midway between the early and late latency of the rising
+# edge. The cell and net derates are symmetric, so this is the tree's own
+# delay at the corner, and it is also the arrival that the port budgets
+# count from.
 puts "check_clock_tree: timing"
 sta::worst_slack_cmd max
 foreach clock $clocks {
   set edge_time [[sta::find_clock $clock] time rise]
-  set pins($clock) {}
-  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
-      continue
-    }
+  foreach pin $pins($clock) {
     set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner tag_clock] || $tag_clock ne $clock} {
-        continue
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner tag_clock] || $tag_clock ne $clock} {
+          continue
+        }
+        set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
+        if {![info exists bound($pin,$corner,$side)]} {
+          set bound($pin,$corner,$side) $arrival
+        } else {
+          set bound($pin,$corner,$side) [tcl::mathfunc::$side $arrival $bound($pin,$corner,$side)]
+        }
       }
-      set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
-      if {![info exists latency($pin,$corner)] || $arrival > $latency($pin,$corner)} {
-        set latency($pin,$corner) $arrival
+      $paths finish
+    }
+    foreach corner [dict keys $corners] {
+      if {[info exists bound($pin,$corner,min)] && [info exists bound($pin,$corner,max)]} {
+        set latency($pin,$corner) [expr {($bound($pin,$corner,min) + $bound($pin,$corner,max)) / 2}]
       }
     }
-    $paths finish
-    lappend pins($clock) $pin
-  }
-  if {[llength $pins($clock)] == 0} {
-    fail "no register takes $clock"
   }
 }
 
-# Report the insertion delay of each tree
+# Report the insertion delay and skew of each tree
 puts ""
-puts "insertion delay, late arrival of the rising edge at register clock pins, in ps"
-puts [format "  %-8s %-6s %6s %8s %8s %8s" clock corner pins min mean max]
+puts "insertion delay and skew, register clock arrival midway between early and late, in ps"
+puts [format "  %-8s %-6s %6s %8s %8s %8s %8s" clock corner pins min mean max skew]
 foreach clock $clocks {
   foreach corner [dict keys $corners] {
     set values {}
@@ -152,9 +216,11 @@ foreach clock $clocks {
     if {[llength $values] != [llength $pins($clock)]} {
       fail "[expr {[llength $pins($clock)] - [llength $values]}] register clock pins of $clock have no arrival at the $corner corner"
     }
+    set lowest [tcl::mathfunc::min {*}$values]
+    set highest [tcl::mathfunc::max {*}$values]
     set mean($clock,$corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "  %-8s %-6s %6d %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
-      [tcl::mathfunc::min {*}$values] $mean($clock,$corner) [tcl::mathfunc::max {*}$values]]
+    puts [format "  %-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+      $lowest $mean($clock,$corner) $highest [expr {$highest - $lowest}]]
   }
 }
 

@@ -27,10 +27,29 @@ def test_unmatched_trees_fail():
     assert "check_clock_tree: FAIL, the trees' mean insertion delays differ by more than 30.0 ps" in result.stdout
 
 
+def tree_rows(output):
+    lines = output.splitlines()
+    start = lines.index("insertion delay and skew, register clock arrival midway between early and late, in ps") + 2
+    rows = {}
+    for line in lines[start:start + 4]:
+        clock, corner, pins, lowest, mean, highest, skew = line.split()
+        rows[clock, corner] = (int(pins), float(lowest), float(mean), float(highest), float(skew))
+    return rows
+
+
 def test_unmatched_trees_pass_a_wider_limit():
     result = run_check(CASES / "unmatched_trees.def", CASES / "unmatched_trees.sdc", limit=100)
     assert result.returncode == 0
     assert "check_clock_tree: PASS" in result.stdout
+
+    # Check the insertion delay and skew table
+    rows = tree_rows(result.stdout)
+    assert set(rows) == {(clock, corner) for clock in ("core_clk", "axi_clk") for corner in ("slow", "fast")}
+    for (clock, corner), (pins, lowest, mean, highest, skew) in rows.items():
+        assert pins == (3 if clock == "core_clk" else 2)
+        assert lowest <= mean <= highest
+        assert abs(skew - (highest - lowest)) <= 0.11
+    assert rows["axi_clk", "slow"][2] > rows["core_clk", "slow"][2]
 
 
 def test_missing_design_fails():
