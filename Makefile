@@ -14,11 +14,18 @@ LOGS     = $(WORK)/logs/asap7/$(TOP)/base
 KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Cells that the flow never maps to
-# The platform list comes first. DFFHQx4 has no scan twin, and RVT is loaded
-# only for the clock gate cell that the RTL instantiates. Synthesis also
-# leaves out SLVT, so that only repair brings it in.
-DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
-SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+# The platform list bars every fractional-drive (*xp*) cell. The flow keeps
+# that list, except for the LVT delay cells HB1xp67 to HB4xp67, which hold
+# repair takes in place of chains of BUFx2: at FF a BUFx2 adds 11 to 16 ps
+# and an HB4xp67 29 to 34 ps for 1.4 times the area, and the input ports
+# took about four BUFx2 each (runs/r07). DFFHQx4 has no scan twin, and RVT is
+# loaded only for the clock gate cell that the RTL instantiates. Synthesis
+# keeps the platform list whole, and also leaves out SLVT, so that only
+# repair brings it in.
+XP_CELLS       = A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+DONT_USE       = *x1p*_ASAP7* $(foreach family,$(XP_CELLS),$(family)*xp*_ASAP7*) HB*_ASAP7_75t_SL \
+                 SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # Fill cells without decaps
 # Decap cells carry M1 shapes, which can break spacing to the routed pin
@@ -33,9 +40,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        PROJECT_DIR=$(CURDIR) BUILD_DIR=$(BUILD_DIR) \
        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all macros synth floorplan place place-db cts route final gds \
+.PHONY: all macros synth floorplan place place-db cts route eco final gds \
         report-place report-final report-typical picture picture-final test bench check-floorplan scan-sim early ci signoff own-checks \
-        clean-synth clean-floorplan clean-place clean-cts clean-route clean-final clean
+        clean-synth clean-floorplan clean-place clean-cts clean-route clean-eco clean-final clean
 
 all: place
 
@@ -91,6 +98,7 @@ cts: place-db
 	cp -p $(RESULTS)/4_cts.odb $(OUT)/cts.odb
 	cp -p $(REPORTS)/tfu_cts_tree.txt $(OUT)/reports/cts_tree.txt
 	cp -p $(REPORTS)/tfu_cts.txt $(OUT)/reports/cts.txt
+	cp -p $(RESULTS)/scan_chains_cts.txt $(OUT)/scan_chains.txt
 
 # Global and detailed routing, then fill cells
 route: cts
@@ -99,8 +107,20 @@ route: cts
 	cp -p $(REPORTS)/tfu_grt.txt $(OUT)/reports/grt.txt
 	cp -p $(REPORTS)/5_route_drc.rpt $(OUT)/reports/route_drc.rpt
 
+# Repair the routed database on its extracted wires
+# The result takes the place of the fill stage's database, which the final
+# report then reads.
+ECO_SETTINGS = TFU_ECO_HOLD_MARGIN=5 TFU_ECO_SLEW_MARGIN=10 TFU_ECO_ROUNDS=2
+
+eco: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco TFU_ODB_IN=$(RESULTS)/5_route.odb TFU_ODB_OUT=$(RESULTS)/6_1_fill.odb $(ECO_SETTINGS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	cp -p $(RESULTS)/6_1_fill.odb $(OUT)/eco.odb
+	cp -p $(REPORTS)/tfu_eco_before.txt $(REPORTS)/tfu_eco_after.txt $(OUT)/reports/
+
 # Final database and DEF, then the reports on extracted parasitics
-final: route
+final: eco
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" $(LOGS)/6_report.log
 	cp -p $(RESULTS)/6_final.odb $(OUT)/final.odb
 	cp -p $(RESULTS)/6_final.def $(OUT)/final.def
@@ -153,6 +173,9 @@ scan-sim:
 
 ci: bench place check-floorplan scan-sim early test
 
+# Hand-off views
+include flow/views.mk
+
 # Restart from a stage
 # ORFS follows the RTL and the libraries but not the settings, so a changed
 # setting needs the stage it belongs to cleaned.
@@ -176,7 +199,11 @@ clean-cts:
 
 clean-route:
 	$(ORFS) clean_route clean_finish
-	rm -f $(OUT)/routed.odb $(OUT)/final.*
+	rm -f $(OUT)/routed.odb $(OUT)/eco.odb $(OUT)/final.*
+
+clean-eco:
+	$(ORFS) clean_finish
+	rm -f $(OUT)/eco.odb $(OUT)/final.*
 
 clean-final:
 	$(ORFS) clean_finish

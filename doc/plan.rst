@@ -356,13 +356,45 @@ Clock trees
 ===========
 
 core_clk and axi_clk enter on the west edge. The core_clk tree drives the
-flops, the clock gates and the clock pins of all nine macros. The macro pins
-are sinks of the same tree as the registers that launch into them and capture
-from them, so the SRAM paths see ordinary skew. The registers on port paths must
-receive the clock within 30 ps of the tree's mean arrival, because the port
-budgets count from that mean. The axi_clk tree is small and is matched to the
-core_clk tree's insertion delay, because every crossing between the two is
-timed as synchronous.
+flops, the 37 clock gates and the clock pins of all nine macros. The
+registers on port paths must receive the clock within 30 ps of the tree's
+mean arrival, because the port budgets count from that mean. The axi_clk
+tree is small and is matched to the core_clk tree's insertion delay, because
+every crossing between the two is timed as synchronous.
+
+Three parts of the tree are placed on purpose away from the mean, each to
+remove hold buffers at its cause:
+
+- The SRAM clock pins are taken off the tree before it is built and hung on
+  the register tree afterwards, 100 ps before the register mean at SS (about
+  57 ps at FF). Their inputs need 50 ps of hold and had more than 300 ps of
+  setup slack, so the lead takes the place of about three hold buffers on
+  each of the 1,286 SRAM inputs. The read paths gain the same time.
+- The clock gates whose registers are input port registers (texel and
+  request words) are moved up the tree, one level at a time, while their
+  registers stay inside the 30 ps window with 5 ps to spare. An input's
+  minimum delay of 0 counts from the mean, so every picosecond that these
+  registers are clocked after the mean is hold delay at the port.
+- The scan chains are stitched by placement and then ordered again after the
+  tree is built, so that neighbours in a chain share a leaf of the tree. A
+  shift path has no logic, and its hold slack is the clock-to-output less
+  the skew between the two clock pins.
+
+Skew target
+-----------
+
+Hold sets the skew target. A register that feeds another with no logic
+between (a shift path, or a register copied as it is) launches with the
+SDFHx1 clock-to-output of about 29 ps at FF, 27.5 ps with the 5% early
+derate. The hold requirement of D and SI is about -4 ps, and the hold
+uncertainty is 8 ps, which leaves 23.5 ps. Skew beyond that between two such
+registers costs a hold buffer. The tree's delays at FF are 0.57 times those
+at SS, so the target for the core_clk tree is 23 ps at FF and 40 ps at SS,
+between any two registers.
+
+Setup allows more. A stage keeps about 700 ps for logic and wire (see Stage
+depths), and the deepest stage needs about 350 ps, so 40 ps of skew costs
+setup nothing that repair cannot recover.
 
 Sizes and margins
 =================

@@ -92,9 +92,33 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL  = $(FLOW_DIR)/post_cts.tcl
 export TFU_SDC_FILE  = $(FLOW_DIR)/cts.sdc
 
-# Repair hold to 20 ps, in ps like the rest of ASAP7's times. At 10 ps the
-# latency FIFO inputs ended 6 ps short at the fast corner after extraction.
-export HOLD_SLACK_MARGIN ?= 20
+# Clock the SRAMs 100 ps before the register mean at SS (about 57 ps at FF)
+# Their inputs had at least 308 ps of setup slack and 0.7 ps of hold slack
+# after about four hold buffers each (runs/r06), so the lead buys their hold
+# with setup slack that is not needed.
+export TFU_SRAM_CLOCK_LEAD_PS = 100
+
+# Move clock gates up the tree: those of input port registers while their
+# mean is later than 10 ps before the register mean, the others while their
+# latest register is over 20 ps after it, each only as far as keeps all its
+# registers within 25 ps of the mean at SS, 5 ps inside the port window
+export TFU_PORT_LEAD_PS  = -10
+export TFU_GATE_LATE_PS  = 20
+export TFU_GATE_EARLY_PS = 25
+
+# Repair hold to 10 ps, in ps like the rest of ASAP7's times
+# Between the placement estimate after the tree and the extracted routed
+# design, register endpoints within 40 ps of a hold miss lost 1 to 3 ps at
+# the 90th percentile and 3 to 6 ps at the 95th (runs/r06). The ECO stage
+# repairs the few beyond 10 ps on the extracted wires.
+export HOLD_SLACK_MARGIN ?= 10
+
+# Slew and capacitance
+# Repair every net to 80% of its limits at placement, after hold repair and
+# at global route. With the stock margin, routing took scan_en to 339 ps at
+# the texel register SE pins against 320 ps (runs/r06).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -90,13 +90,134 @@ for {set removed 0} {$removed < 10} {incr removed} {
   estimate_parasitics -placement
 }
 
+# Move clock gates up the tree
+# An input's minimum delay of 0 counts from the mean arrival, so every input
+# register that the tree clocks after the mean needs that much more hold
+# delay at its port, and the texel and request registers sat on the late
+# side (runs/r07). A clock gate whose registers are mostly input port
+# registers is moved one tree level up at a time while their mean is later
+# than TFU_PORT_LEAD_PS from the register mean. Any other gate whose latest
+# register is more than TFU_GATE_LATE_PS after the mean is moved up as well.
+# A move stands only if every register of the gate stays later than
+# TFU_GATE_EARLY_PS before the mean, which keeps port registers inside their
+# 30 ps window.
+set input_ports {}
+foreach port [get_ports -quiet *] {
+  if {[get_property $port direction] eq "input" && [get_full_name $port] ni {core_clk axi_aclk scan_en}} {
+    lappend input_ports $port
+  }
+}
+set input_registers [dict create]
+foreach pin [get_fanout -from $input_ports -endpoints_only -flat] {
+  dict set input_registers [get_full_name [$pin instance]] 1
+}
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDFH* $master_name]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+proc root_port {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+proc arrival_range {pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend times [dict get [lindex [dict values $arrival] 0] slow]
+  }
+  set core_mean [clock_mean core_clk]
+  return [list [expr {[tcl::mathfunc::min {*}$times] - $core_mean}] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $core_mean}] \
+    [expr {[tcl::mathfunc::max {*}$times] - $core_mean}]]
+}
+set port_lead [expr {1e-12 * $::env(TFU_PORT_LEAD_PS)}]
+set gate_late [expr {1e-12 * $::env(TFU_GATE_LATE_PS)}]
+set gate_early [expr {1e-12 * $::env(TFU_GATE_EARLY_PS)}]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"
+      || [root_port [$gate findITerm CLK]] ne "core_clk"} {
+    continue
+  }
+  set pins [gate_registers $gate]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set ports 0
+  foreach pin $pins {
+    if {[dict exists $input_registers [get_full_name [$pin instance]]]} {
+      incr ports
+    }
+  }
+  set port_gate [expr {$ports >= 0.9 * [llength $pins]}]
+  set levels 0
+  while {1} {
+    lassign [arrival_range $pins] earliest mean latest
+    set clock_input [$gate findITerm CLK]
+    set clock_net [$clock_input getNet]
+    set driver [$clock_net getFirstOutput]
+    set late [expr {$port_gate ? $mean > $port_lead : $latest > $gate_late}]
+    if {!$late || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    $clock_input disconnect
+    $clock_input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    lassign [arrival_range $pins] earliest mean latest
+    if {$earliest < -$gate_early} {
+      $clock_input disconnect
+      $clock_input connect $clock_net
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
+  }
+  if {$levels > 0 || $port_gate} {
+    lassign [arrival_range $pins] earliest mean latest
+    puts [format "post_cts: %s, %d registers (%d on input ports), up %d levels, %+.1f to %+.1f ps from the mean" \
+      [$gate getName] [llength $pins] $ports $levels [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
+  }
+}
+
 # Hang the SRAM clock pins on the core_clk tree
 # Each macro's two clock pins (25 fF each) get a buffer beside it, and each
 # macro row a buffer at its middle that drives them. A chain of delay
 # buffers feeds the row from the ungated tree net nearest to it that is
 # early enough, lengthened until the row's macros are clocked within half a
-# buffer of the register mean. The tree net carries one more buffer input.
+# buffer of TFU_SRAM_CLOCK_LEAD_PS before the register mean. The lead takes
+# the place of hold buffers on the SRAM inputs, which need 50 ps of hold,
+# and costs only the inputs' setup slack, which is over 300 ps.
 set big_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_lead [expr {1e-12 * $::env(TFU_SRAM_CLOCK_LEAD_PS)}]
 set sram_index 0
 foreach macro_name {fakeregfile_128x64 fakeregfile_64x64} {
   set row_pins {}
@@ -140,7 +261,7 @@ foreach macro_name {fakeregfile_128x64 fakeregfile_64x64} {
   $row_buffer setLocation $row_x $row_y
   $row_buffer setPlacementStatus PLACED
 
-  # Tap the nearest tree net that leads the mean by at least two buffers
+  # Tap the nearest tree net that leads the target by at least two buffers
   set core_mean [clock_mean core_clk]
   set tap ""
   set tap_distance 1e12
@@ -153,10 +274,13 @@ foreach macro_name {fakeregfile_128x64 fakeregfile_64x64} {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $row_x) + abs($y - $row_y)}]
     if {$distance < $tap_distance
-        && [mean_arrival [get_pins "[$driver getName]/Y"]] < $core_mean - 110e-12} {
+        && [mean_arrival [get_pins "[$driver getName]/Y"]] < $core_mean - $sram_lead - 110e-12} {
       set tap $net
       set tap_distance $distance
     }
+  }
+  if {$tap eq ""} {
+    error "post_cts: no core_clk tree net leads the register mean by enough to clock $macro_name early"
   }
   [$row_buffer findITerm A] connect $tap
   estimate_parasitics -placement
@@ -166,7 +290,7 @@ foreach macro_name {fakeregfile_128x64 fakeregfile_64x64} {
   set head $row_buffer
   set step 0.0
   for {set stage 0} {$stage < 20} {incr stage} {
-    set gap [expr {$core_mean - [mean_arrival $row_pins]}]
+    set gap [expr {$core_mean - $sram_lead - [mean_arrival $row_pins]}]
     if {$stage > 0} {
       set step [expr {$last_gap - $gap}]
     }
@@ -181,7 +305,7 @@ foreach macro_name {fakeregfile_128x64 fakeregfile_64x64} {
     estimate_parasitics -placement
   }
   puts [format "post_cts: %s macros %+.1f ps from the core_clk mean at the slow corner, %d delay buffers from %s" \
-    $macro_name [expr {-1e12 * $gap}] $stage [$tap getName]]
+    $macro_name [expr {-1e12 * ($gap + $sram_lead)}] $stage [$tap getName]]
 }
 
 # Delay the axi_clk tree to the core_clk tree's insertion
@@ -214,6 +338,9 @@ foreach net [$block getNets] {
   }
 }
 
+# Order the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Read the constraints again with the tree built
 # The port budgets count from the mean clock arrival, which exists only now.
 # ORFS has unset SDC_FILE by this step, so the path comes under its own name.
@@ -228,6 +355,12 @@ stage_report cts_tree
 # SRAM inputs need 50 ps of hold, and the scan paths are timed with scan_en
 # free, so about 10,000 buffers are expected.
 repair_timing_helper -max_buffer_percent 40
+
+# Repair slew and capacitance again after hold repair
+# Hold buffers crowd the rows that the scan enable and reset trees were
+# built through at placement, and routing then lengthens their leaf wires.
+# The margin keeps every net a fifth inside its limits ahead of routing.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 detailed_placement
 estimate_parasitics -placement
 stage_report cts
