@@ -121,7 +121,7 @@ proc gate_registers {gate} {
       }
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[string match BUF* $master_name]} {
+      if {[string match BUF* $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match SDFH* $master_name]} {
         lappend pins [get_pins "[$inst getName]/CLK"]
@@ -155,11 +155,12 @@ proc arrival_range {pins} {
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     lappend times [dict get [lindex [dict values $arrival] 0] slow]
   }
-  set core_mean [clock_mean core_clk]
+  set core_mean $::core_mean
   return [list [expr {[tcl::mathfunc::min {*}$times] - $core_mean}] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $core_mean}] \
     [expr {[tcl::mathfunc::max {*}$times] - $core_mean}]]
 }
+set ::core_mean [clock_mean core_clk]
 set port_lead [expr {1e-12 * $::env(TFU_PORT_LEAD_PS)}]
 set gate_late [expr {1e-12 * $::env(TFU_GATE_LATE_PS)}]
 set gate_early [expr {1e-12 * $::env(TFU_GATE_EARLY_PS)}]
@@ -192,17 +193,19 @@ foreach gate [$block getInsts] {
     $clock_input disconnect
     $clock_input connect [[[$driver getInst] findITerm A] getNet]
     estimate_parasitics -placement
+    set ::core_mean [clock_mean core_clk]
     lassign [arrival_range $pins] earliest mean latest
     if {$earliest < -$gate_early} {
       $clock_input disconnect
       $clock_input connect $clock_net
       estimate_parasitics -placement
+      set ::core_mean [clock_mean core_clk]
+      lassign [arrival_range $pins] earliest mean latest
       break
     }
     incr levels
   }
   if {$levels > 0 || $port_gate} {
-    lassign [arrival_range $pins] earliest mean latest
     puts [format "post_cts: %s, %d registers (%d on input ports), up %d levels, %+.1f to %+.1f ps from the mean" \
       [$gate getName] [llength $pins] $ports $levels [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
   }
