@@ -96,8 +96,7 @@ Power
 The supply pins are the block's M9 straps, which run north to south (nine
 for VDD and ten for VSS in record r06). Inside the block the grid has M1 and
 M2 rails, M5 and M6 straps and an M8 and M9 mesh. Connect your grid to every
-M9 strap from above, through V9, because the rest of M9 over the block is
-obstructed.
+M9 strap. The abstract obstructs the rest of M9 over the block.
 
 The static IR drop limit of the specification is 3% of 0.7 V, 21 mV on each
 rail. The block uses this whole share from its M9 pins inward. The drop of

@@ -575,3 +575,32 @@ mid-traffic and each reset alone. The workload run gives the sustained
 throughput (1,000 quads per kilocycle for 32-bit formats and 500 for RGBA16
 FP16 at four lanes) and the largest latency, and provides the activity for
 the power check. The Design review lists which run covers each finding.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants from the whole RTL and 20 from the control logic,
+the same ones each run. The bench catches 27 of the 30 and all 20. No run of
+the bench can catch the three survivors, since none of them changes what the
+ports show within a bounded run:
+
+===  ======================================================  ==========================================================
+No.  Change                                                  Why no test sees it
+===  ======================================================  ==========================================================
+19   bit 9 of the high-half identity key at texel position   The bit is 1 only in the minimum key 0xFFFF, which becomes
+     6 stuck at 0, in the NaN substitution                   0xFDFF. No FP16 value has a key above 0xFC00 (+infinity),
+                                                             and a channel with no usable value returns the border
+                                                             value, so 0xFDFF never reaches the result.
+21   the low-half clock-gate enable of result group 0 held   The low half then also loads in idle cycles. Every quad
+     on whenever the beat is 0                               loads its own beat 0 before the result is written to the
+                                                             output FIFO, so ``res_data`` cannot change.
+29   bit 19 of the upper part of the FLAG_PIXELS counter     The change shows only once the counter passes 2^27, about
+     stuck at 0                                              33.5 million cycles of four flagged pixels a cycle, and no
+                                                             register write presets a counter.
+===  ======================================================  ==========================================================
+
+Trial cases for 19 and 21 (NaN taps at positions 6 and 22 beside +infinity
+and the largest finite values in every format, and 37 stall and reset
+sequences with gaps between the two RGBA16 beats) passed under each mutant,
+as the table predicts. The reasons are argued from the specification and
+those trials; no formal proof was run.

@@ -98,13 +98,16 @@ export TFU_SDC_FILE  = $(FLOW_DIR)/cts.sdc
 # with setup slack that is not needed.
 export TFU_SRAM_CLOCK_LEAD_PS = 100
 
-# Move clock gates up the tree: those of input port registers while their
-# mean is later than 10 ps before the register mean, the others while their
-# latest register is over 20 ps after it, each only as far as keeps all its
-# registers within 25 ps of the mean at SS, 5 ps inside the port window
+# Move clock gates along the tree: those of input port registers up while
+# their mean is later than 10 ps before the register mean, the others up
+# while their latest register is over 20 ps after it, each only as far as
+# keeps all its registers within 20 ps of the mean at SS. Early gates get a
+# delay buffer ahead of them instead. In runs/r08 a gate left 25 ps early at
+# the tree stood 32 ps early at global route, so the bound keeps 10 ps inside
+# the 30 ps port window.
 export TFU_PORT_LEAD_PS  = -10
 export TFU_GATE_LATE_PS  = 20
-export TFU_GATE_EARLY_PS = 25
+export TFU_GATE_EARLY_PS = 20
 
 # Repair hold to 10 ps, in ps like the rest of ASAP7's times
 # Between the placement estimate after the tree and the extracted routed

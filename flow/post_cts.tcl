@@ -90,7 +90,7 @@ for {set removed 0} {$removed < 10} {incr removed} {
   estimate_parasitics -placement
 }
 
-# Move clock gates up the tree
+# Move clock gates along the tree
 # An input's minimum delay of 0 counts from the mean arrival, so every input
 # register that the tree clocks after the mean needs that much more hold
 # delay at its port, and the texel and request registers sat on the late
@@ -100,7 +100,9 @@ for {set removed 0} {$removed < 10} {incr removed} {
 # register is more than TFU_GATE_LATE_PS after the mean is moved up as well.
 # A move stands only if every register of the gate stays later than
 # TFU_GATE_EARLY_PS before the mean, which keeps port registers inside their
-# 30 ps window.
+# 30 ps window. A gate whose earliest register is more than TFU_GATE_EARLY_PS
+# before the mean gets a delay buffer ahead of it instead, while its latest
+# stays inside TFU_GATE_LATE_PS. Both narrow the core_clk skew.
 set input_ports {}
 foreach port [get_ports -quiet *] {
   if {[get_property $port direction] eq "input" && [get_full_name $port] ni {core_clk axi_aclk scan_en}} {
@@ -205,9 +207,31 @@ foreach gate [$block getInsts] {
     }
     incr levels
   }
-  if {$levels > 0 || $port_gate} {
-    puts [format "post_cts: %s, %d registers (%d on input ports), up %d levels, %+.1f to %+.1f ps from the mean" \
-      [$gate getName] [llength $pins] $ports $levels [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
+
+  # Delay an early gate by a buffer at a time while it stays inside the window
+  set delays 0
+  while {!$port_gate && $levels == 0 && $earliest < -$gate_early && $delays < 3} {
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name gate_clock_delay -net_name gate_clock_delay_net
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set ::core_mean [clock_mean core_clk]
+    lassign [arrival_range $pins] earliest mean latest
+    if {$latest > $gate_late} {
+      remove_clock_buffer $buffer
+      estimate_parasitics -placement
+      set ::core_mean [clock_mean core_clk]
+      lassign [arrival_range $pins] earliest mean latest
+      break
+    }
+    incr delays
+  }
+  if {$levels > 0 || $delays > 0 || $port_gate} {
+    puts [format "post_cts: %s, %d registers (%d on input ports), up %d levels, %d delay buffers, %+.1f to %+.1f ps from the mean" \
+      [$gate getName] [llength $pins] $ports $levels $delays [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
   }
 }
 
