@@ -110,7 +110,7 @@ route: cts
 # Repair the routed database on its extracted wires
 # The result takes the place of the fill stage's database, which the final
 # report then reads.
-ECO_SETTINGS = TFU_ECO_HOLD_MARGIN=5 TFU_ECO_SLEW_MARGIN=10 TFU_ECO_ROUNDS=2
+ECO_SETTINGS = TFU_ECO_HOLD_FLOOR=1 TFU_ECO_HOLD_MARGIN=5 TFU_ECO_SLEW_MARGIN=10 TFU_ECO_ROUNDS=2
 
 eco: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \

@@ -451,11 +451,46 @@ and 14 on each of five), 651 in all. About four buffers each cover the 50 ps
 hold of the typical-only view, so that count is an estimate. The placed
 range stays below the estimate of 48,000 cells.
 
-The routed design of the run record r06 holds more than this estimate:
-58,768 placed cells, of which 11,525 are hold buffers and 1,169 clock
-buffers. The hold buffers also cover every input port, whose minimum delay
-is 0 from the mean clock arrival, and the scan paths. The estimate above
-leaves both out.
+The routed design of the run record r06 held more than this estimate:
+58,768 placed cells, of which 11,525 were hold buffers and 1,169 clock
+buffers. The hold buffers also covered every input port, whose minimum delay
+is 0 from the mean clock arrival, and the scan paths, which the estimate
+above leaves out. Hold margins below give the counts since.
+
+Hold margins
+------------
+
+Hold is repaired at FF after the clock tree, again at global route, and on
+the extracted routed design by the ECO stage. The first two use a margin of
+10 ps over the estimated wires. Between the estimate after the tree and the
+extracted design of record r06, register endpoints within 40 ps of a miss
+lost 1 to 3 ps of hold slack at the 90th percentile and 3 to 6 ps at the
+95th, so 10 ps covers nearly all of them. The ECO stage repairs the rest to
+5 ps on the extracted wires, where the flow's timing has agreed with
+sign-off's to within a picosecond. A margin of 20 ps, tried in record r07,
+nearly doubled the hold buffers.
+
+Each large class of hold buffers is removed at its cause rather than by
+buffers (see Clock trees): the SRAMs are clocked early, the scan chains
+follow the tree's leaves, and the gates of the input port registers are
+moved up the tree. The rest are repaired with the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, about 10 to 34 ps each at FF) as well as
+buffers.
+
+==========================  ========================  ========================
+Class                       Record r07, after tree    Record r08, after tree
+==========================  ========================  ========================
+Input port to register      7,276                     1,197
+SRAM input pin              1,966                     0
+Scan-in pin (shift)         7,278                     389
+Register to register        1,125                     517
+Between the two clocks      575                       132
+Total                       18,220                    2,235
+==========================  ========================  ========================
+
+The counts are those of ``scripts/hold_buffers.tcl`` on each run's database
+after the tree. Record r07 used a 20 ps margin and none of the causes above,
+record r08 a 10 ps margin and all of them.
 
 Area and outline
 ----------------

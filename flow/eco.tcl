@@ -74,13 +74,19 @@ extract eco_before
 stage_report eco_before
 summary "before the ECO"
 
+# Repair only a design that misses, since each round routes every net again
+# The flow's extracted hold slack has come within a picosecond of
+# sign-off's, so a miss is hold under TFU_ECO_HOLD_FLOOR, negative setup, or
+# a slew, capacitance or fanout limit broken at SS or FF. A round repairs
+# hold to TFU_ECO_HOLD_MARGIN.
+set hold_floor $::env(TFU_ECO_HOLD_FLOOR)
 set hold_margin $::env(TFU_ECO_HOLD_MARGIN)
 set slew_margin $::env(TFU_ECO_SLEW_MARGIN)
 for {set round 1} {$round <= $::env(TFU_ECO_ROUNDS)} {incr round} {
   set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set misses [electrical_misses]
-  if {$worst_hold >= $hold_margin && $worst_setup >= 0 && $misses == 0} {
+  if {$worst_hold >= $hold_floor && $worst_setup >= 0 && $misses == 0} {
     puts "eco: round $round not needed"
     break
   }
