@@ -109,12 +109,10 @@ route: cts
 
 # Repair the routed database on its extracted wires
 # The result takes the place of the fill stage's database, which the final
-# report then reads.
-ECO_SETTINGS = TFU_ECO_HOLD_FLOOR=1 TFU_ECO_HOLD_MARGIN=5 TFU_ECO_SLEW_MARGIN=10 TFU_ECO_ROUNDS=2
-
+# report then reads. The ECO's settings are in flow/config.mk.
 eco: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=eco TFU_ODB_IN=$(RESULTS)/5_route.odb TFU_ODB_OUT=$(RESULTS)/6_1_fill.odb $(ECO_SETTINGS)
+	  RUN_LOG_NAME_STEM=eco TFU_ODB_IN=$(RESULTS)/5_route.odb TFU_ODB_OUT=$(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cp -p $(RESULTS)/6_1_fill.odb $(OUT)/eco.odb
 	cp -p $(REPORTS)/tfu_eco_before.txt $(REPORTS)/tfu_eco_after.txt $(OUT)/reports/

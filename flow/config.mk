@@ -128,5 +128,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
+# ECO on the routed database
+# A round runs where extracted hold is under 1 ps at either corner, setup is
+# negative, or a slew, capacitance or fanout limit is broken. It repairs hold
+# to 5 ps, and slew and capacitance to 90% of their limits.
+export TFU_ECO_HOLD_FLOOR  = 1
+export TFU_ECO_HOLD_MARGIN = 5
+export TFU_ECO_SLEW_MARGIN = 10
+export TFU_ECO_ROUNDS      = 2
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
