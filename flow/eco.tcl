@@ -31,9 +31,12 @@ proc extract {name} {
   }
 }
 
-# Count pins over their slew, capacitance or fanout limit at every loaded corner
+# Count pins over their slew or capacitance limit at every loaded corner
+# The fanout count is left out, because OpenSTA's fanout check crashes
+# (signal 11 in CheckFanouts::check) on this database. No cell or SDC of
+# the block sets a fanout limit.
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 # Summarize one state of the design in the log
@@ -45,7 +48,7 @@ proc summary {label} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
-  append line " [electrical_misses] slew, capacitance or fanout misses"
+  append line " [electrical_misses] slew or capacitance misses"
   puts $line
 }
 
