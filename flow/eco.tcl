@@ -80,8 +80,8 @@ summary "before the ECO"
 # Repair only a design that misses, since each round routes every net again
 # The flow's extracted hold slack has come within a picosecond of
 # sign-off's, so a miss is hold under TFU_ECO_HOLD_FLOOR, negative setup, or
-# a slew, capacitance or fanout limit broken at SS or FF. A round repairs
-# hold to TFU_ECO_HOLD_MARGIN.
+# a slew or capacitance limit broken at SS or FF. A round repairs setup to
+# TFU_ECO_SETUP_MARGIN and hold to TFU_ECO_HOLD_MARGIN.
 set hold_floor $::env(TFU_ECO_HOLD_FLOOR)
 set hold_margin $::env(TFU_ECO_HOLD_MARGIN)
 set slew_margin $::env(TFU_ECO_SLEW_MARGIN)
@@ -103,11 +103,11 @@ for {set round 1} {$round <= $::env(TFU_ECO_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
 
-  # Repair slew and capacitance, then hold, then setup on the extracted wires
+  # Repair slew and capacitance, then setup, then hold on the extracted wires
   # The margins leave room for the wires that the router lays for new cells.
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+  repair_timing -setup -setup_margin $::env(TFU_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
   # Mend the hold misses that repair_timing leaves
   # It can give up on a few endpoints (RSZ-0064). Each of those gets a delay
