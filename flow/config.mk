@@ -129,17 +129,13 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # ECO on the routed database
-# A round runs where extracted hold is under 1 ps at either corner, setup is
-# negative, or a slew or capacitance limit is broken. It repairs setup and
-# hold to 5 ps, and slew and capacitance to 90% of their limits. A round
-# routes every net again (about 45 minutes), so one is allowed. In record
-# r08 the extracted routed design missed setup by 27.9 ps on core_rst_n's
-# fanout, whose 89-load net the estimates had put about 30 ps shorter.
+# Where the extracted routed design misses setup, the ECO repairs it to 5 ps
+# by LVT to SLVT swaps, which keep every footprint and wire. In record r08 the
+# extracted design missed setup by 27.9 ps on core_rst_n's fanout, whose
+# 89-load net the estimates had put about 30 ps short. Hold under 1 ps is
+# reported.
 export TFU_ECO_HOLD_FLOOR   = 1
 export TFU_ECO_SETUP_MARGIN = 5
-export TFU_ECO_HOLD_MARGIN  = 5
-export TFU_ECO_SLEW_MARGIN  = 10
-export TFU_ECO_ROUNDS       = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

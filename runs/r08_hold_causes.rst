@@ -5,9 +5,9 @@ Hold buffers removed at their causes
 folder on 8 threads. Before the clock-tree stage the clone was brought to
 commit a6e3ddc, which changes only ``flow/post_cts.tcl`` (a clock buffer
 without an output net stopped the gate pass), and before the ECO stage to
-d66dbea, which changes only the ECO's trigger and where its settings live.
-The inputs of synthesis, floorplan and placement are the same files in all
-three commits.
+cc97a2c, which changes only the ECO. The inputs of synthesis, floorplan and
+placement are the same files in all three commits. The run was stopped in
+the ECO's detailed routing, because record r09 needed the memory.
 
 Changes against record r07, each at the cause that record r07 found:
 
@@ -64,3 +64,56 @@ moved up. The request gate, moved to 24.6 ps before the mean at the tree,
 stood 32.2 ps before it at global route, outside the 30 ps window of the
 Interface specification though inside sign-off's 44.5 ps. Record r09 delays
 early gates and keeps every move 20 ps from the mean.
+
+Routed and extracted
+--------------------
+
+Detailed routing ended with 0 violations after 57 minutes (peak 20.9 GB).
+The first ECO stopped at once on a crash of OpenSTA's fanout check::
+
+    Signal 11 received
+     2# sta::CheckFanouts::check(sta::Net const*, unsigned long, bool, ...)
+
+No Liberty file or SDC of the block sets a fanout limit, so the ECO's
+trigger now counts slew and capacitance only. Run again from the routed
+database, it read::
+
+    eco: before the ECO: slow setup -27.9 ps hold 17.6 ps, fast setup 105.2 ps hold 4.4 ps, 0 slew or capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route (estimated)
+     - Routed (extracted)
+   * - Setup WNS at SS
+     - +2.4 ps
+     - -27.9 ps (TNS -1,233.7 ps)
+   * - Hold WNS at FF
+     - +8.3 ps
+     - +4.4 ps
+   * - Placed cells, hold buffers
+     - 49,847, 2,333
+     - 49,847, 2,333
+   * - core_clk skew at SS
+     - 78.8 ps
+     - 67.8 ps
+   * - Port registers from the mean at SS
+     - -32.2 ps
+     - -33.7 ps
+   * - Slew and capacitance misses
+     - not counted
+     - 0
+
+The setup misses are all on ``core_rst_n`` to the output register
+``out_fifo.res_data``::
+
+    444.0  834.1 v input external delay
+     49.5 1050.3 v place8616/Y (BUFx24_ASAP7_75t_L)     89 loads, 67.8 fF
+    145.7 1195.9 v _74051_/Y (OA211x2_ASAP7_75t_L)
+                    -27.9   slack (VIOLATED)
+
+The reset has 445 ps inside the block, and the 89-load net of its last
+buffer took 30 ps more on the extracted wires than on the estimates. This is
+what the ECO stage is for. The ECO of this run repaired setup after hold;
+record r09's repairs setup first, with a 5 ps margin, and then hold.

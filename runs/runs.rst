@@ -65,3 +65,19 @@ written by ``signoff run --record``.
      - 0
      - 0 (drc passed)
      - 7,854.5
+   * - r07 clean baseline, commit 850d6fb
+     - detailed route (stopped)
+     - +0.5 (global route)
+     - 0
+     - +18.9 (FF, global route)
+     - 0
+     - 5,625 (iteration 2)
+     - 8,369.8
+   * - r08 hold causes, commits ebdfde5 to cc97a2c
+     - routed, ECO stopped
+     - -27.9
+     - -1,233.7
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,298.4

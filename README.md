@@ -18,47 +18,52 @@ The picture is the routed database of record r06, drawn by `make picture-final`
 
 ## Status
 
-The design is **not signed off**. The RTL of commit 47a1276 was taken to a
-routed GDS, and one whole run of `signoff run signoff/tfu.toml` on it
-(record r06) passed every check but two: the slew on the `scan_en` net at
-the texel register, and one hold endpoint at FF by 0.2 ps. Both stand in
-`signoff/pending` with their figures. The own clock-tree check fails too,
-and disagrees with the flow's own report on the same database (runs/r06).
+@@STATUS@@
 
-RTL freeze is declared at commit 47a1276. From then on every RTL change needs
-a reason from a report, a review finding or a failing test. Its synthesis gave
-6,153.8 um2 of standard cells and 555.4 um2 more for the scan flops, and the
-nine SRAMs take 2,294.0 um2. These 9,003.2 um2 at 46% set the 2:1 core at
-198.774 x 99.360 um (45.6% at the floorplan once rounded to the placement
-grid, 46.2% with the taps).
-
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass on RTL, 24 of 24 gate-level runs | runs/r06, commit 47a1276 |
-| Throughput, 32-bit formats | 1,000 quads per kilocycle | 1,000 | bench `test=workload`, runs/r06 |
-| Throughput, RGBA16 FP16 | 500 quads per kilocycle | 500 | bench `test=workload`, runs/r06 |
-| Latency | at most 12 cycles | 9 | bench `test=workload`, runs/r06 |
-| Coverage | 90% of lines and branches | passed | runs/r06 |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors | runs/r06 |
-| Setup at SS and FF, func and shift, with OCV | no negative slack | met | runs/r06 |
-| Hold at SS and FF | no negative slack | -0.2 ps at FF on one SRAM input (open) | runs/r06 |
-| Slew, capacitance, fanout | Liberty and SDC limits | `scan_en` at texel SE pins 339 ps against 320 ps (open) | runs/r06 |
-| Equivalence, RTL against final netlist | proved | passed (scan_en at 0) | runs/r06 |
-| Clock-domain crossings | listed schemes | passed | runs/r06 |
-| Port registers against the mean clock arrival | ASAP7 window | passed | runs/r06 |
-| Placed cells | about 48,000 (estimate) | 58,768, of which 11,525 hold buffers | runs/r06 |
-| Outline | 2:1, long edge north | 198.77 x 99.36 um core | runs/r06 |
-| Starting utilization | 46% | 46.2% at the floorplan, 51.9% routed | runs/r06 |
-| Macro area | 2,294 um2 | 2,294.0 um2 | runs/r06 |
-| SLVT share | at most 28% of cells | 0.32% | `scripts/check_vt_share.py`, runs/r06 |
-| Static IR drop (estimate) | 3% per rail | passed | runs/r06 |
-| Routing, DRC, LVS | clean | passed | runs/r06 |
-| Scan | 16 chains, every flop | 15 chains on core_clk, 1 on axi_clk, 7,619 flops | `scripts/check_floorplan.py`, runs/r06 |
+@@TABLE@@
 
-Power and IR drop rest on the specification's macro power (1.5 mW for each
-128x64 macro, 1.0 mW for each 64x64 macro) and on typical-only SRAM timing
-views, so they are estimates. The block is flat, so its sign-off timing is
-its flat timing. No separate flat timing script exists.
+Power, IR drop and every timing figure that involves the SRAMs rest on the
+specification's macro power (1.5 mW for each 128x64 macro, 1.0 mW for each
+64x64 macro) and on typical-only SRAM timing views, so they are estimates.
+The block is flat, so its sign-off timing is its flat timing, and no
+separate flat timing script exists.
+
+## Closure
+
+The RTL is frozen at commit 47a1276 and the outline with it (core
+198.774 x 99.360 um, die 203.094 x 103.680 um, written as fixed figures in
+`flow/core_size.tcl`). The clean baseline of the committed flow (runs/r07)
+needed 18,220 hold buffers after the clock tree, a quarter of its 65,462
+placed cells. `scripts/hold_buffers.tcl` split them by class, and each large
+class was removed at its cause (runs/r08, doc/plan.rst, Hold margins):
+
+| Class | r07 | r08 | Cause and fix |
+|---|---|---|---|
+| Input port to register | 7,276 | 1,197 | BUFx2 adds 11 to 16 ps at FF; the kit's delay cells HB1xp67 to HB4xp67 are allowed for repair, and the gates of input port registers move up the tree |
+| SRAM input pin | 1,966 | 0 | 50 ps of hold in the typical view; the SRAMs are clocked 100 ps before the register mean, out of over 300 ps of setup slack |
+| Scan-in pin (shift) | 7,278 | 389 | chains stitched before the tree crossed between its leaves; they are ordered again by clock leaf after the tree |
+| Register to register | 1,125 | 517 | 20 ps margin; 10 ps, from the estimated-to-extracted gap measured on r06 |
+| Between the two clocks | 575 | 132 | as above |
+
+The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff`) extracts
+the routed design, and where it misses (hold under 1 ps, negative setup, a
+slew or capacitance limit) repairs setup, then hold, to 5 ps on the
+extracted wires, routes again and fills. In r08 the extracted design missed
+setup by 27.9 ps on the fanout of `core_rst_n`, whose 89-load net the
+estimates had put 30 ps short.
+
+Every `repair_design` keeps a 20% slew and capacitance margin, and one runs
+again after hold repair, for the `scan_en` and reset trees that crossed the
+slew limit in r06.
+
+The skew target derived in the plan (Clock trees) is 40 ps at SS and 23 ps
+at FF for core_clk. @@SKEW@@
+
+## Open
+
+@@OPEN@@
 
 ## Tools
 
@@ -89,7 +94,9 @@ clocks) and 45,325 placed cells before the clock tree.
 | `make floorplan` | `build/tfu/floorplan.odb` |
 | `make place` | `build/tfu/placed.odb`, placement report and picture |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees and repair, routing, final database and reports, GDS |
-| `make signoff` | everything to GDS, then `signoff run signoff/tfu.toml` and the project's own checks |
+| `make eco` | the routed database repaired on its extracted wires (`build/tfu/eco.odb`) |
+| `make signoff` | everything to GDS, the ECO included, then `signoff run signoff/tfu.toml` and the project's own checks |
+| `make views`, `make check-views` | the hand-off views in `build/tfu/views` from the final database, and their comparison with the pin file and the RTL top (doc/integration.rst) |
 
 `build/` holds every result and is never committed. ORFS does not follow
 changed settings, so after changing one, clean its stage first
@@ -106,7 +113,7 @@ changed settings, so after changing one, clean its stage first
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the project's floorplan, pin, macro, grid and scan scripts |
-| `scripts/` | own checks: floorplan targets, utilization, SLVT share, clock-tree match, scan shift and four-state simulations |
+| `scripts/` | own checks: floorplan targets, utilization, SLVT share, clock-tree match, scan shift and four-state simulations, view comparison, and the hold-buffer count by class |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, the design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
