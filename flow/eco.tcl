@@ -14,6 +14,7 @@ source $::env(FLOW_DIR)/rename_nets.tcl
 set ::clock_tree_built 1
 source $::env(TFU_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -70,8 +71,15 @@ if {$worst_setup < 0} {
   foreach inst [$block getInsts] {
     dict set widths [$inst getName] [[$inst getMaster] getWidth]
   }
+
+  # Swap inside an incremental global route
+  # A swap marks the cell's nets for the global router, which crashes
+  # (signal 11 in GlobalRouter::addDirtyNet) unless it has been started. The
+  # guides that it writes are not used, since no net is routed again.
+  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(TFU_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+  global_route -end_incremental
 
   # Stop on any cell that the repair added, removed or resized
   set changed 0
