@@ -72,14 +72,14 @@ if {$worst_setup < 0} {
     dict set widths [$inst getName] [[$inst getMaster] getWidth]
   }
 
-  # Swap inside an incremental global route
+  # Swap with the global router started but never ended
   # A swap marks the cell's nets for the global router, which crashes
-  # (signal 11 in GlobalRouter::addDirtyNet) unless it has been started. The
-  # guides that it writes are not used, since no net is routed again.
+  # (signal 11 in GlobalRouter::addDirtyNet) unless it has been started.
+  # Ending it would rip up the detailed wires of those nets: in record r09 it
+  # left 157 nets open.
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(TFU_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-  global_route -end_incremental
 
   # Stop on any cell that the repair added, removed or resized
   set changed 0
@@ -91,6 +91,17 @@ if {$worst_setup < 0} {
   }
   if {$changed || [llength [$block getInsts]] != [dict size $widths]} {
     error "eco: the repair changed the footprint of $changed cells"
+  }
+
+  # Stop on any net that lost its wires
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  if {$open} {
+    error "eco: $open nets have no wires after the swaps"
   }
   summary "after the swaps"
 } else {
