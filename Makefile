@@ -112,10 +112,13 @@ route: cts
 # report then reads. The ECO's settings are in flow/config.mk.
 eco: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=eco TFU_ODB_IN=$(RESULTS)/5_route.odb TFU_ODB_OUT=$(RESULTS)/6_1_fill.odb
+	  RUN_LOG_NAME_STEM=eco TFU_ODB_IN=$(RESULTS)/5_route.odb TFU_ECO_SWAPS=$(RESULTS)/eco_swaps.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  TFU_ODB_IN=$(RESULTS)/5_route.odb TFU_ECO_SWAPS=$(RESULTS)/eco_swaps.txt TFU_ODB_OUT=$(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cp -p $(RESULTS)/6_1_fill.odb $(OUT)/eco.odb
-	cp -p $(REPORTS)/tfu_eco_before.txt $(REPORTS)/tfu_eco_after.txt $(OUT)/reports/
+	cp -p $(REPORTS)/tfu_eco_before.txt $(OUT)/reports/
+	cp -p $(RESULTS)/eco_swaps.txt $(OUT)/eco_swaps.txt
 
 # Final database and DEF, then the reports on extracted parasitics
 final: eco

@@ -56,53 +56,26 @@ extract eco_before
 stage_report eco_before
 summary "before the ECO"
 
-# Repair setup by threshold-voltage swaps alone
+# Choose threshold-voltage swaps for setup
 # An LVT cell and its SLVT twin share their footprint and pins, so a swap
 # needs no placement and no routing. The router was tried on this block with
 # the changed nets unrouted (runs/r09): it routed every net again over the
 # old wires, and its first iteration left 2.37 million violations. The ECO
-# therefore changes only cell flavours, and hold and electrical misses that
-# a swap cannot mend are reported for the earlier stages to repair.
+# therefore changes only cell flavours, and reports hold and electrical
+# misses that a swap cannot mend. repair_timing updates the wires of the
+# nets it touches through the global router, which rips up their detailed
+# wires, so this session only writes the list of swaps, and
+# flow/eco_apply.tcl makes them on the routed database.
 set hold_floor $::env(TFU_ECO_HOLD_FLOOR)
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 if {$worst_setup < 0} {
-  set widths [dict create]
-  foreach inst [$block getInsts] {
-    dict set widths [$inst getName] [[$inst getMaster] getWidth]
-  }
-
-  # Swap with the global router started but never ended
-  # A swap marks the cell's nets for the global router, which crashes
-  # (signal 11 in GlobalRouter::addDirtyNet) unless it has been started.
-  # Ending it would rip up the detailed wires of those nets: in record r09 it
-  # left 157 nets open.
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(TFU_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-
-  # Stop on any cell that the repair added, removed or resized
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $widths $name] || [dict get $widths $name] != [[$inst getMaster] getWidth]} {
-      incr changed
-    }
-  }
-  if {$changed || [llength [$block getInsts]] != [dict size $widths]} {
-    error "eco: the repair changed the footprint of $changed cells"
-  }
-
-  # Stop on any net that lost its wires
-  set open 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr open
-    }
-  }
-  if {$open} {
-    error "eco: $open nets have no wires after the swaps"
-  }
   summary "after the swaps"
 } else {
   puts "eco: setup met, no swaps"
@@ -115,6 +88,21 @@ if {[electrical_misses]} {
   puts "eco: [electrical_misses] slew or capacitance misses, which swaps cannot mend"
 }
 
-# Write the repaired database in place of the fill stage's
-stage_report eco_after
-orfs_write_db $::env(TFU_ODB_OUT)
+# Write the swaps
+set swaps [open $::env(TFU_ECO_SWAPS) w]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco: the repair added [$inst getName]"
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts $swaps "$name [[$inst getMaster] getName]"
+    incr count
+  }
+}
+close $swaps
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "eco: the repair removed cells"
+}
+puts "eco: wrote $count swaps to $::env(TFU_ECO_SWAPS)"

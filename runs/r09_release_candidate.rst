@@ -2,11 +2,11 @@ Skew, port window and the ECO stage
 ===================================
 
 ``make signoff`` ran from a clean clone of commit c52c126 in an empty build
-folder on 8 threads. Before the ECO stage the clone was brought to commit
-c1a2045 and ``make signoff`` was started again from there, so that the ECO
-ran with the committed Makefile and settings. Commits after c52c126 change
-only the ECO stage and the documents, so every stage before it had the same
-inputs.
+folder on 8 threads. The ECO stage was changed four times while the run
+stood at the routed database, and ``make signoff`` was started again from
+there each time; the last start was at commit 7f1a4b5. Commits after
+c52c126 change only the ECO stage, its settings and the documents, so every
+stage before the ECO had the same inputs.
 
 Changes against record r08:
 
@@ -26,16 +26,39 @@ After the tree::
     [INFO RSZ-0032] Inserted 2455 hold buffers.
 
 Detailed routing ended with 0 violations after 62 minutes (peak 20.7 GB).
-The ECO stage found the same setup miss as record r08 on the extracted
-design and repaired it::
+The extracted routed design missed setup as record r08's had::
 
     eco: before the ECO: slow setup -24.5 ps hold 15.6 ps, fast setup 106.0 ps hold 3.3 ps, 0 slew or capacitance misses
-    [INFO RSZ-0094] Found 73 endpoints with setup violations.
-    [INFO RSZ-0051] Resized 37 instances: 1 up, 0 up match, 0 down, 36 VT
-    [INFO RSZ-0043] Swapped pins on 26 instances.
-    [INFO RSZ-0032] Inserted 2 hold buffers.
-    eco: round 1 placed 41 new or resized cells
-    eco: round 1 unrouted 130 changed nets
+
+ECO attempts
+------------
+
+#. Repair with every move, the changed nets unrouted, incremental global
+   route and detailed route (commit c1a2045). Setup and hold repair reached
+   +5.2 and +5.1 ps with 37 resized cells, 26 pin swaps and 4 buffers, and
+   130 nets were unrouted. The detailed router then routed every net again
+   over the old wires::
+
+       Completing 100% with 2373248 violations.
+
+   It was stopped after its first iteration.
+#. Threshold-voltage swaps only, inside a started and ended incremental
+   global route (commit 42470be). 52 LVT cells became SLVT, setup reached
+   -15.9 ps::
+
+       [INFO RSZ-0051] Resized 52 instances: 0 up, 0 up match, 0 down, 52 VT
+       [WARNING RSZ-0062] Unable to repair all setup violations.
+       eco: after the swaps: slow setup -15.9 ps hold 15.6 ps, fast setup 107.2 ps hold 3.3 ps, 0 slew or capacitance misses
+
+   Ending the global route ripped up the detailed wires of the swapped
+   cells' nets, and sign-off found them open::
+
+       fail opens: 157 of 51164 nets open: net2198 (output2199/A on M1 at 172.189 87.822 um does not reach _40565_/Y), ...
+       fail SS: 157 of 51091 loaded nets have no or partial parasitics (unrouted or open?)
+
+   The flow's final report, timed on the same open nets, read +8.6 ps.
+#. The same swaps with the global route started and never ended (commit
+   7f1a4b5), and a stop on any net without wires. @@ATTEMPT3@@
 
 Flow figures
 ------------
@@ -66,7 +89,7 @@ Flow figures
    * - After the ECO, extracted
      - @@ECO@@
      - @@ECO@@
-     - @@ECO@@
-     - @@ECO@@
+     - 50,020 (2,506)
+     - 53.0 ps, 38.2 ps
 
 Global route used 26.6% of the tracks with no overflow.
