@@ -125,14 +125,22 @@ to the core_clk tree's insertion delay. The timing models give the insertion
 delay of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 its pin, so your clock tree can balance the block against its neighbours.
 
-===========================================  ==============  ==============
-Figure                                       core_clk        axi_clk
-===========================================  ==============  ==============
-Insertion delay at SS, mean (ps)             see runs/r07    see runs/r07
-Insertion delay at FF, mean (ps)             see runs/r07    see runs/r07
-Skew at SS (ps)                              see runs/r07    see runs/r07
-Skew at FF (ps)                              see runs/r07    see runs/r07
-===========================================  ==============  ==============
+==================================  ==============  ==============
+Figure (ps), record r09             core_clk        axi_clk
+==================================  ==============  ==============
+Insertion delay at SS, mean         371.3           388.3
+Insertion delay at SS, range        340.9 to 393.9  375.2 to 395.4
+Skew at SS                          53.0            20.2
+Insertion delay at FF, mean         212.3           221.4
+Insertion delay at FF, range        194.0 to 232.2  213.2 to 226.2
+Skew at FF                          38.2            13.0
+==================================  ==============  ==============
+
+Each arrival is midway between the early and late latency of the rising
+edge at the registers' clock pins, from the flow's final report on the
+extracted design. The SRAM clock pins are clocked about 85 to 115 ps before
+the core_clk register mean at SS on purpose (see the plan, Clock trees), and
+are not counted here.
 
 Port budgets
 ============
@@ -200,7 +208,7 @@ Each scan flop (``SDFHx1``) passes its value inverted to the next, so a
 chain returns its pattern true or inverted according to its count of
 inversions. ``scripts/scan_shift_sim.py`` reports the polarity of each chain.
 
-The lengths are those of record r06.
+The lengths are those of record r09.
 
 ==========  ==========  ===============
 Chains      Clock       Flops a chain
