@@ -103,12 +103,17 @@ rail. The block uses this whole share from its M9 pins inward. The drop of
 your grid up to those pins adds to it, so the chip's budget must leave the
 block this share.
 
-==================================  ================
-Figure                              Value
-==================================  ================
-Worst static drop on VDD (mV)       see runs/r07
-Worst static drop on VSS (mV)       see runs/r07
-==================================  ================
+==================================  ========================
+Figure, record r09 (estimate)       Value
+==================================  ========================
+Worst static drop on VDD            16.1 mV (2.30%)
+Worst static drop on VSS            12.8 mV (1.84%)
+Power at TT on the workload         52.5 mW
+==================================  ========================
+
+The drop is computed with ideal supplies at the block's M9 pins, so it
+leaves 4.9 mV of the 21 mV share on VDD for margin. The worst VDD drop lies
+under the pin band at the north edge.
 
 Clocks
 ======

@@ -370,11 +370,16 @@ remove hold buffers at its cause:
   57 ps at FF). Their inputs need 50 ps of hold and had more than 300 ps of
   setup slack, so the lead takes the place of about three hold buffers on
   each of the 1,286 SRAM inputs. The read paths gain the same time.
-- The clock gates whose registers are input port registers (texel and
-  request words) are moved up the tree, one level at a time, while their
-  registers stay inside the 30 ps window with 5 ps to spare. An input's
-  minimum delay of 0 counts from the mean, so every picosecond that these
-  registers are clocked after the mean is hold delay at the port.
+- The clock gates whose registers are input port registers are moved up
+  the tree, one level at a time, while their registers stay within 20 ps of
+  the mean, 10 ps inside the 30 ps window. An input's minimum delay of 0
+  counts from the mean, so every picosecond that these registers are
+  clocked after the mean is hold delay at the port. Other gates whose
+  latest register is over 20 ps after the mean move up the same way, and a
+  gate whose earliest register is over 20 ps before it gets a delay buffer,
+  both to narrow the skew. In run r09 this moved 12 gates up and delayed
+  the key-map gate; the texel gate, whose registers are 80% port registers,
+  was left in place.
 - The scan chains are stitched by placement and then ordered again after the
   tree is built, so that neighbours in a chain share a leaf of the tree. A
   shift path has no logic, and its hold slack is the clock-to-output less
@@ -390,7 +395,9 @@ derate. The hold requirement of D and SI is about -4 ps, and the hold
 uncertainty is 8 ps, which leaves 23.5 ps. Skew beyond that between two such
 registers costs a hold buffer. The tree's delays at FF are 0.57 times those
 at SS, so the target for the core_clk tree is 23 ps at FF and 40 ps at SS,
-between any two registers.
+between any two registers. Run r09 reached 38.2 ps at FF and 53.0 ps at SS,
+so the target is not met. The key-map gate alone spreads its 1,333
+registers over 39 ps at SS.
 
 Setup allows more. A stage keeps about 700 ps for logic and wire (see Stage
 depths), and the deepest stage needs about 350 ps, so 40 ps of skew costs
@@ -460,15 +467,14 @@ above leaves out. Hold margins below give the counts since.
 Hold margins
 ------------
 
-Hold is repaired at FF after the clock tree, again at global route, and on
-the extracted routed design by the ECO stage. The first two use a margin of
-10 ps over the estimated wires. Between the estimate after the tree and the
-extracted design of record r06, register endpoints within 40 ps of a miss
-lost 1 to 3 ps of hold slack at the 90th percentile and 3 to 6 ps at the
-95th, so 10 ps covers nearly all of them. The ECO stage repairs the rest to
-5 ps on the extracted wires, where the flow's timing has agreed with
-sign-off's to within a picosecond. A margin of 20 ps, tried in record r07,
-nearly doubled the hold buffers.
+Hold is repaired at FF after the clock tree and again at global route,
+each with a margin of 10 ps over the estimated wires. Between the estimate
+after the tree and the extracted design of record r06, register endpoints
+within 40 ps of a miss lost 1 to 3 ps of hold slack at the 90th percentile
+and 3 to 6 ps at the 95th, so 10 ps covers nearly all of them, and run r09
+ended at +3.3 ps at FF. The ECO stage on the routed design only swaps cell
+flavours for setup, and reports hold under 1 ps. A margin of 20 ps, tried in
+record r07, nearly doubled the hold buffers.
 
 Each large class of hold buffers is removed at its cause rather than by
 buffers (see Clock trees): the SRAMs are clocked early, the scan chains
@@ -490,7 +496,10 @@ Total                       18,220                    2,235
 
 The counts are those of ``scripts/hold_buffers.tcl`` on each run's database
 after the tree. Record r07 used a 20 ps margin and none of the causes above,
-record r08 a 10 ps margin and all of them.
+record r08 a 10 ps margin and all of them. Run r09, with the same causes
+removed, ended routed with 50,020 placed cells, 2,506 of them hold cells
+(every one an ``HB4xp67``) and 1,154 clock buffers, against the estimate of
+48,000.
 
 Area and outline
 ----------------

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Times are at SS in func unless the record
 says otherwise, and the routed rows give the sign-off figures. The record of
-each run is in this folder. ``signoff.csv`` holds the figures of record r06,
+each run is in this folder. ``signoff.csv`` holds the figures of record r09,
 written by ``signoff run --record``.
 
 .. list-table::
@@ -73,7 +73,7 @@ written by ``signoff run --record``.
      - 0
      - 5,625 (iteration 2)
      - 8,369.8
-   * - r08 hold causes, commits ebdfde5 to cc97a2c
+   * - r08 hold causes, commits ebdfde5 to cc97a2c (flow's extracted figures)
      - routed, ECO stopped
      - -27.9
      - -1,233.7
@@ -81,3 +81,11 @@ written by ``signoff run --record``.
      - 0
      - 0
      - 7,298.4
+   * - r09 commits c52c126 to 3390f26, routed, ECO, whole sign-off
+     - GDS, sign-off, views
+     - -12.3
+     - -259.8
+     - +3.3 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,316.1
