@@ -162,3 +162,16 @@ Own checks
      - pass, 25 of 25
 
 The skew target of the plan (40 ps at SS, 23 ps at FF) is missed.
+
+Release run
+-----------
+
+With ``signoff/pending`` of commit 6843a3c (the setup row only),
+``signoff run signoff/tfu.toml --release`` on the same database::
+
+    FAIL  slack        35 of 36 items passed, 180 s
+            fail setup/func/SS: -0.012313 ns (at least 0), core_rst_n to out_fifo.res_data[126]$_SDFFE_PP0N_/D; 50 of 15929 endpoints miss, by 0.2598 ns in all [open: ...]
+    SIGNOFF FAIL tfu (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The views of ``make views`` were built from this database, and
+``make check-views`` passed 25 of 25 checks.

@@ -140,9 +140,20 @@ make ci
 `signoff` (lock, design, bench, coverage, mutants), the flow through
 placement, the floorplan check, the scan shift simulation on the placed
 netlist, `signoff --early` on the placed database, and the project's pytest
-tests. In a clean clone of commit 6d739d6 it passed in 13 minutes on 8
-threads, with the placed design at +13.0 ps of setup slack at SS (ideal
-clocks) and 45,325 placed cells before the clock tree.
+tests. In a clean clone of commit 6843a3c with an empty HOME it passed in
+17 minutes on 8 threads, beside a sign-off run, with 45,395 placed cells and
+the placed design at -1.0 ps of setup slack at SS with ideal clocks (8
+endpoints, repaired after the clock tree); the 46 pytest tests passed.
+
+## Release 1.0
+
+Release 1.0 is the design of run r09: the RTL of commit 47a1276 and the flow
+of commit 3390f26, with the figures above. Later commits change only the
+documents. `signoff run signoff/tfu.toml --release` on r09's database gave
+SIGNOFF FAIL: 27 checks passed, and slack failed on the open setup miss at
+SS. The release is therefore not signed off, and the miss is listed under
+Open. `make views` built every hand-off view from r09's final database and
+`make check-views` passed.
 
 ## Building
 
