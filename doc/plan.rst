@@ -368,7 +368,7 @@ remove hold buffers at its cause:
 - The SRAM clock pins are taken off the tree before it is built and hung on
   the register tree afterwards, 100 ps before the register mean at SS (about
   57 ps at FF). Their inputs need 50 ps of hold and had more than 300 ps of
-  setup slack, so the lead takes the place of about three hold buffers on
+  setup slack, so the early clock takes the place of about three hold buffers on
   each of the 1,286 SRAM inputs. The read paths gain the same time.
 - The clock gates whose registers are input port registers are moved up
   the tree, one level at a time, while their registers stay within 20 ps of

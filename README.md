@@ -71,7 +71,7 @@ The RTL is frozen at commit 47a1276 and the outline with it (core
 `flow/core_size.tcl`). The clean baseline of the committed flow (runs/r07)
 needed 18,220 hold buffers after the clock tree, a quarter of its 65,462
 placed cells. `scripts/hold_buffers.tcl` split them by class, and each large
-class was removed at its cause (runs/r08, doc/plan.rst, Hold margins). The
+class was removed at its cause (runs/r08, and the plan, Hold margins). The
 r09 column counts the final database with its extracted wires, where every
 hold cell is an HB4xp67:
 
@@ -165,7 +165,7 @@ Open. `make views` built every hand-off view from r09's final database and
 | `make cts`, `make route`, `make final`, `make gds` | clock trees and repair, routing, final database and reports, GDS |
 | `make eco` | the routed database repaired on its extracted wires (`build/tfu/eco.odb`) |
 | `make signoff` | everything to GDS, the ECO included, then `signoff run signoff/tfu.toml` and the project's own checks |
-| `make views`, `make check-views` | the hand-off views in `build/tfu/views` from the final database, and their comparison with the pin file and the RTL top (doc/integration.rst) |
+| `make views`, `make check-views` | the hand-off views in `build/tfu/views` from the final database, and their comparison with the pin file and the RTL top (see the Integration notes) |
 
 `build/` holds every result and is never committed. ORFS does not follow
 changed settings, so after changing one, clean its stage first
