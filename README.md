@@ -22,11 +22,13 @@ The design is **not signed off**. Run r09 (`make signoff` from a clean
 checkout of commit c52c126, restarted at the ECO stage at commit 3390f26;
 later commits change only documents) built the frozen RTL of commit 47a1276
 to a routed, checked GDS. `signoff run signoff/tfu.toml --record` on it gave
-SIGNOFF FAIL on one check: setup at SS in `func` misses by 12.3 ps on 50 of
-15,929 endpoints, from `core_rst_n` to the result output registers. Every
-other check passed, hold, slew, clocks, IR drop, DRC and LVS among them, and
-so did every own check. The miss stands in `signoff/pending`, and release
-1.0 is made from this run with it open.
+SIGNOFF FAIL: setup at SS in `func` misses by 12.3 ps on 50 of 15,929
+endpoints, from `core_rst_n` to the result output registers, and two rows
+of `signoff/pending` from r06 no longer failed and had to be removed. With
+them removed, `signoff run --release` on the same database failed on setup
+alone, and 27 checks passed, hold, slew, clocks, IR drop, DRC and LVS among
+them. Every own check passed. The miss stands in `signoff/pending`, and
+release 1.0 is made from this run with it open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -149,7 +151,7 @@ endpoints, repaired after the clock tree); the 46 pytest tests passed.
 
 Release 1.0 is the design of run r09: the RTL of commit 47a1276 and the flow
 of commit 3390f26, with the figures above. Later commits change only the
-documents. `signoff run signoff/tfu.toml --release` on r09's database gave
+documents, the run records and `signoff/pending`. `signoff run signoff/tfu.toml --release` on r09's database gave
 SIGNOFF FAIL: 27 checks passed, and slack failed on the open setup miss at
 SS. The release is therefore not signed off, and the miss is listed under
 Open. `make views` built every hand-off view from r09's final database and
