@@ -183,7 +183,7 @@ changed settings, so after changing one, clean its stage first
 | `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | ORFS configuration and the project's floorplan, pin, macro, grid and scan scripts |
+| `flow/` | ORFS configuration and the project's floorplan, pin, macro, grid, scan, clock-tree, ECO and view scripts |
 | `scripts/` | own checks: floorplan targets, utilization, SLVT share, clock-tree match, scan shift and four-state simulations, view comparison, and the hold-buffer count by class |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, the design review and integration notes |
