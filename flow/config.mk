@@ -109,12 +109,34 @@ export TFU_PORT_LEAD_PS  = -10
 export TFU_GATE_LATE_PS  = 20
 export TFU_GATE_EARLY_PS = 20
 
+# Clock the result output register late
+# Its 276 registers capture core_rst_n and res_ready through the 276-load
+# hold select, which missed setup by 12.3 ps at SS while the registers sat
+# 12.8 ps before the mean (runs/r09). Their own output paths had 125 ps of
+# setup slack, and the port paths into them pass the select's buffer tree,
+# so they have hold to spare. The gate gets delay cells until its mean is
+# 5 ps after the register mean, within TFU_GATE_LATE_PS.
+export TFU_LATE_GATES          = out_fifo.output_gate.gate
+export TFU_LATE_GATE_TARGET_PS = 5
+
+# Registers that the tree hung on a branch above the leaves came out 22 to
+# 30 ps before the mean (runs/r09). Those more than 15 ps before it get a
+# delay cell ahead of their clock pins.
+export TFU_LEAF_EARLY_PS = 15
+
 # Repair hold to 10 ps, in ps like the rest of ASAP7's times
 # Between the placement estimate after the tree and the extracted routed
 # design, register endpoints within 40 ps of a hold miss lost 1 to 3 ps at
 # the 90th percentile and 3 to 6 ps at the 95th (runs/r06). The ECO stage
 # repairs the few beyond 10 ps on the extracted wires.
 export HOLD_SLACK_MARGIN ?= 10
+
+# Repair setup to 30 ps, in ps
+# On the reset paths into the result output register, global route's
+# estimate read +0.7 ps and the extracted routed design -24.5 ps
+# (runs/r09), on the 89-load net of the hold select's last buffer. Every
+# other endpoint had 17 ps or more on the extracted design at SS.
+export SETUP_SLACK_MARGIN ?= 30
 
 # Slew and capacitance
 # Repair every net to 80% of its limits at placement, after hold repair and

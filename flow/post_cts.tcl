@@ -162,7 +162,72 @@ proc arrival_range {pins} {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $core_mean}] \
     [expr {[tcl::mathfunc::max {*}$times] - $core_mean}]]
 }
+
+# Put a delay cell ahead of some clock pins
+# The cell is placed at the pins' centre and its output net is a clock net.
+# It stays only if the latest of the register clock pins behind it (the load
+# pins themselves unless named) is still within TFU_GATE_LATE_PS after the
+# mean; otherwise the next, smaller cell of the list is tried. Returns the
+# cell's name, or "" when none fitted.
+proc delay_pins {load_pins name {register_pins {}}} {
+  if {[llength $register_pins] == 0} {
+    set register_pins $load_pins
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs 0.0
+  set ys 0.0
+  foreach pin $load_pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set xs [expr {$xs + double($x) / $micron}]
+    set ys [expr {$ys + double($y) / $micron}]
+  }
+  set location [list [expr {$xs / [llength $load_pins]}] [expr {$ys / [llength $load_pins]}]]
+  set gate_late [expr {1e-12 * $::env(TFU_GATE_LATE_PS)}]
+  foreach cell {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {
+    insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
+    set driver_net [[[sta::sta_to_db_inst [[lindex $load_pins 0] instance]] findITerm CLK] getNet]
+    set buffer [[$driver_net getFirstOutput] getInst]
+    $driver_net setSigType CLOCK
+    estimate_parasitics -placement
+    lassign [arrival_range $register_pins] earliest mean latest
+    if {$latest <= $gate_late} {
+      return [$buffer getName]
+    }
+    remove_clock_buffer $buffer
+    estimate_parasitics -placement
+  }
+  return ""
+}
+
+# Clock a gate's registers late
+# The registers behind a gate in TFU_LATE_GATES capture from input ports
+# whose paths bind on setup and have hold to spare. The gate is left where
+# the tree put it and gets delay cells while its mean is before
+# TFU_LATE_GATE_TARGET_PS and its latest register stays within
+# TFU_GATE_LATE_PS after the register mean.
+proc late_gate {gate pins} {
+  set target [expr {1e-12 * $::env(TFU_LATE_GATE_TARGET_PS)}]
+  set delays {}
+  while {[llength $delays] < 3} {
+    lassign [arrival_range $pins] earliest mean latest
+    if {$mean >= $target} {
+      break
+    }
+    set cell [delay_pins [list [get_pins "[$gate getName]/CLK"]] late_gate_[llength $delays] $pins]
+    if {$cell eq ""} {
+      break
+    }
+    lappend delays $cell
+  }
+  set ::core_mean [clock_mean core_clk]
+  lassign [arrival_range $pins] earliest mean latest
+  puts [format "post_cts: %s, %d registers, clocked late by %d delay cells, %+.1f to %+.1f ps from the mean (%+.1f mean)" \
+    [$gate getName] [llength $pins] [llength $delays] [expr {1e12 * $earliest}] [expr {1e12 * $latest}] [expr {1e12 * $mean}]]
+}
+
 set ::core_mean [clock_mean core_clk]
+set late_gates $::env(TFU_LATE_GATES)
 set port_lead [expr {1e-12 * $::env(TFU_PORT_LEAD_PS)}]
 set gate_late [expr {1e-12 * $::env(TFU_GATE_LATE_PS)}]
 set gate_early [expr {1e-12 * $::env(TFU_GATE_EARLY_PS)}]
@@ -182,6 +247,10 @@ foreach gate [$block getInsts] {
     }
   }
   set port_gate [expr {$ports >= 0.9 * [llength $pins]}]
+  if {[$gate getName] in $late_gates} {
+    late_gate $gate $pins
+    continue
+  }
   set levels 0
   while {1} {
     lassign [arrival_range $pins] earliest mean latest
@@ -234,6 +303,79 @@ foreach gate [$block getInsts] {
       [$gate getName] [llength $pins] $ports $levels $delays [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
   }
 }
+
+# Delay the early registers of each leaf net
+# The tree builder hangs a few registers straight on a branch above the
+# leaves, and they came out 22 to 30 ps before the mean on the extracted
+# design (runs/r09), which set the low end of the core_clk skew. The
+# registers of a leaf net that are more than TFU_LEAF_EARLY_PS before the
+# mean get a delay cell ahead of their clock pins. All cells go in at once,
+# and a cell whose registers are then later than TFU_GATE_LATE_PS after the
+# mean is swapped for the next smaller one of the list, or taken out.
+set leaf_early [expr {1e-12 * $::env(TFU_LEAF_EARLY_PS)}]
+set gate_late [expr {1e-12 * $::env(TFU_GATE_LATE_PS)}]
+set ::core_mean [clock_mean core_clk]
+set early_groups [dict create]
+dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+  if {[dict get $corners slow] - $::core_mean < -$leaf_early} {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    dict lappend early_groups [$net getName] $pin
+  }
+}
+set before_ranges [dict create]
+dict for {net_name load_pins} $early_groups {
+  dict set before_ranges $net_name [arrival_range $load_pins]
+}
+set leaf_cells [dict create]
+dict for {net_name load_pins} $early_groups {
+  set xs 0.0
+  set ys 0.0
+  foreach pin $load_pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set xs [expr {$xs + double($x) / $micron}]
+    set ys [expr {$ys + double($y) / $micron}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins \
+    -location [list [expr {$xs / [llength $load_pins]}] [expr {$ys / [llength $load_pins]}]] \
+    -buffer_name early_leaf_delay -net_name early_leaf_delay_net
+  set leaf_net [[[sta::sta_to_db_inst [[lindex $load_pins 0] instance]] findITerm CLK] getNet]
+  $leaf_net setSigType CLOCK
+  dict set leaf_cells [[$leaf_net getFirstOutput] getInst] [list $net_name $load_pins [dict get $before_ranges $net_name]]
+}
+foreach smaller {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L NONE} {
+  estimate_parasitics -placement
+  set ::core_mean [clock_mean core_clk]
+  set swapped 0
+  dict for {buffer entry} $leaf_cells {
+    lassign $entry net_name load_pins
+    lassign [arrival_range $load_pins] earliest mean latest
+    if {$latest <= $gate_late} {
+      continue
+    }
+    incr swapped
+    if {$smaller eq "NONE"} {
+      remove_clock_buffer $buffer
+      dict unset leaf_cells $buffer
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $smaller]
+    }
+  }
+  if {$swapped == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+set ::core_mean [clock_mean core_clk]
+set leaf_delayed 0
+dict for {buffer entry} $leaf_cells {
+  lassign $entry net_name load_pins before
+  lassign [arrival_range $load_pins] earliest mean latest
+  puts [format "post_cts: %d registers on %s %+.1f to %+.1f ps from the mean, delayed by %s, now %+.1f to %+.1f ps" \
+    [llength $load_pins] $net_name [expr {1e12 * [lindex $before 0]}] [expr {1e12 * [lindex $before 2]}] \
+    [[$buffer getMaster] getName] [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
+  incr leaf_delayed [llength $load_pins]
+}
+puts "post_cts: delayed $leaf_delayed of the registers more than $::env(TFU_LEAF_EARLY_PS) ps before the core_clk mean, [dict size $leaf_cells] delay cells"
 
 # Hang the SRAM clock pins on the core_clk tree
 # Each macro's two clock pins (25 fF each) get a buffer beside it, and each
