@@ -362,8 +362,9 @@ mean arrival, because the port budgets count from that mean. The axi_clk
 tree is small and is matched to the core_clk tree's insertion delay, because
 every crossing between the two is timed as synchronous.
 
-Three parts of the tree are placed on purpose away from the mean, each to
-remove hold buffers at its cause:
+Five parts of the tree are placed on purpose away from the mean, the first
+three to remove hold buffers at their cause, the last two for setup and
+skew:
 
 - The SRAM clock pins are taken off the tree before it is built and hung on
   the register tree afterwards, 100 ps before the register mean at SS (about
@@ -384,6 +385,26 @@ remove hold buffers at its cause:
   tree is built, so that neighbours in a chain share a leaf of the tree. A
   shift path has no logic, and its hold slack is the clock-to-output less
   the skew between the two clock pins.
+- The result output register (``res_data`` and ``res_border``, 276
+  registers behind one gate) is clocked after the mean. Its D inputs hold
+  their value while ``core_rst_n`` is low or ``res_ready`` stalls, so both
+  ports reach all 276 registers through the hold select's buffer tree, with
+  the 445 ps that the port budget leaves. In run r09 these registers sat
+  12.8 ps before the mean and the reset paths missed setup by 12.3 ps at SS,
+  while their output paths to ``res_data`` had 125 ps to spare. The gate
+  gets delay cells until its mean is 5 ps after the register mean, as long
+  as its latest register stays within 20 ps of it.
+- Registers that are more than 15 ps before the mean get a delay cell ahead
+  of their clock pins, one cell per leaf net, as long as they stay within
+  20 ps after the mean. The tree builder hangs a few registers straight on a
+  branch above the leaves; in run r09 three of them sat 22 to 30 ps before
+  the mean and set the low end of the skew.
+
+Setup repair after the tree and at global route keeps a margin of 30 ps. In
+run r09 global route's estimate read +0.7 ps on the reset paths into the
+result output register and the extracted routed design -24.5 ps, on the
+89-load net of the hold select's last buffer. No other endpoint had less than
+17 ps on the extracted design at SS, so the margin costs little repair.
 
 Skew target
 -----------

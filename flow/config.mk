@@ -145,9 +145,16 @@ export SETUP_SLACK_MARGIN ?= 30
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
+# The repair at global route keeps a 40% slew margin (flow/pre_grt.tcl).
+# One 80-load net came out 1.35 times slower in slew on the extracted routed
+# design than in global route's estimate (runs/r10), and a net now fails
+# only if its estimate is under 192 ps and it grows 1.67 times.
+export TFU_GRT_SLEW_MARGIN = 40
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # ECO on the routed database
