@@ -89,3 +89,11 @@ written by ``signoff run --record``.
      - 0
      - 0 (drc passed)
      - 7,316.1
+   * - r10 setup margin and late result register, commit f8d878f, one clean run
+     - GDS, sign-off
+     - +24.1
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,321.6
