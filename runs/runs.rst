@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Times are at SS in func unless the record
 says otherwise, and the routed rows give the sign-off figures. The record of
-each run is in this folder. ``signoff.csv`` holds the figures of record r09,
+each run is in this folder. ``signoff.csv`` holds the figures of record r11,
 written by ``signoff run --record``.
 
 .. list-table::
@@ -97,3 +97,11 @@ written by ``signoff run --record``.
      - 0
      - 0 (drc passed)
      - 7,321.6
+   * - r11 slew margin at global route, commit 669bd27, one clean run; release 1.0
+     - GDS, sign-off, views
+     - +34.5
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,365.8
