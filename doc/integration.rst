@@ -104,15 +104,15 @@ your grid up to those pins adds to it, so the chip's budget must leave the
 block this share.
 
 ==================================  ========================
-Figure, record r09 (estimate)       Value
+Figure, record r11 (estimate)       Value
 ==================================  ========================
-Worst static drop on VDD            16.1 mV (2.30%)
+Worst static drop on VDD            16.2 mV (2.31%)
 Worst static drop on VSS            12.8 mV (1.84%)
-Power at TT on the workload         52.5 mW
+Power at TT on the workload         52.7 mW
 ==================================  ========================
 
 The drop is computed with ideal supplies at the block's M9 pins, so it
-leaves 4.9 mV of the 21 mV share on VDD for margin. The worst VDD drop lies
+leaves 4.8 mV of the 21 mV share on VDD for margin. The worst VDD drop lies
 under the pin band at the north edge.
 
 Clocks
@@ -131,19 +131,19 @@ delay of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 its pin, so your clock tree can balance the block against its neighbours.
 
 ==================================  ==============  ==============
-Figure (ps), record r09             core_clk        axi_clk
+Figure (ps), record r11             core_clk        axi_clk
 ==================================  ==============  ==============
-Insertion delay at SS, mean         371.3           388.3
-Insertion delay at SS, range        340.9 to 393.9  375.2 to 395.4
-Skew at SS                          53.0            20.2
-Insertion delay at FF, mean         212.3           221.4
-Insertion delay at FF, range        194.0 to 232.2  213.2 to 226.2
-Skew at FF                          38.2            13.0
+Insertion delay at SS, mean         373.8           387.9
+Insertion delay at SS, range        353.1 to 394.3  374.4 to 394.7
+Skew at SS                          41.2            20.3
+Insertion delay at FF, mean         213.6           221.1
+Insertion delay at FF, range        199.0 to 229.4  212.7 to 225.8
+Skew at FF                          30.4            13.1
 ==================================  ==============  ==============
 
 Each arrival is midway between the early and late latency of the rising
-edge at the registers' clock pins, from the flow's final report on the
-extracted design. The SRAM clock pins are clocked about 85 to 115 ps before
+edge at the registers' clock pins, from ``scripts/check_clock_tree.tcl`` on
+the extracted final design. The SRAM clock pins are clocked about 85 to 115 ps before
 the core_clk register mean at SS on purpose (see the plan, Clock trees), and
 are not counted here.
 
@@ -213,7 +213,7 @@ Each scan flop (``SDFHx1``) passes its value inverted to the next, so a
 chain returns its pattern true or inverted according to its count of
 inversions. ``scripts/scan_shift_sim.py`` reports the polarity of each chain.
 
-The lengths are those of record r09.
+The lengths are those of record r11.
 
 ==========  ==========  ===============
 Chains      Clock       Flops a chain

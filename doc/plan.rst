@@ -416,9 +416,14 @@ derate. The hold requirement of D and SI is about -4 ps, and the hold
 uncertainty is 8 ps, which leaves 23.5 ps. Skew beyond that between two such
 registers costs a hold buffer. The tree's delays at FF are 0.57 times those
 at SS, so the target for the core_clk tree is 23 ps at FF and 40 ps at SS,
-between any two registers. Run r09 reached 38.2 ps at FF and 53.0 ps at SS,
-so the target is not met. The key-map gate alone spreads its 1,333
-registers over 39 ps at SS.
+between any two registers. Run r09 reached 38.2 ps at FF and 53.0 ps at
+SS, and run r11, with the early registers delayed, 30.4 ps at FF and 41.2 ps
+at SS, so the target is not met. What is left is the window that the moves
+keep: a gate moves a whole tree level, 25 to 40 ps, so a gate whose latest
+register is up to 20 ps after the mean stays, and early registers are lifted
+only to within 15 ps before it. At FF the tree's delays came out 0.74 times
+those at SS in run r11, not 0.57. Hold is met at every corner all the same
+(+2.9 ps at FF in run r11), with hold buffers where the skew asks for them.
 
 Setup allows more. A stage keeps about 700 ps for logic and wire (see Stage
 depths), and the deepest stage needs about 350 ps, so 40 ps of skew costs
