@@ -7,15 +7,12 @@ source $::env(FLOW_DIR)/stage_report.tcl
 source /opt/signoff/sdc.tcl
 set_thread_count $::env(NUM_CORES)
 
-# Load the routed design with the constraints the flow repairs against
+# Load the routed design
 read_db $::env(TFU_ODB_IN)
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/rename_nets.tcl
-set ::clock_tree_built 1
-source $::env(TFU_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extract the routed wires and read them at each corner
@@ -53,6 +50,16 @@ proc summary {label} {
 }
 
 extract eco_before
+
+# Read the constraints once the wires are in
+# The port budgets count from the register that is nearest the mean clock
+# arrival when the constraints are read. Read ahead of the parasitics, they
+# took a register 25 ps before the routed mean in run r15, so this session
+# saw the input ports 25 ps early, swapped port buffers for hold misses that
+# sign-off did not have, and read 21 ps too much setup slack after the swaps.
+set ::clock_tree_built 1
+source $::env(TFU_SDC_FILE)
+set_propagated_clock [all_clocks]
 stage_report eco_before
 summary "before the ECO"
 
@@ -88,7 +95,7 @@ if {$worst_setup < 0} {
 # are tried from the endpoint back, and a swap stands only if hold improves
 # and setup keeps TFU_ECO_SETUP_MARGIN. The flow loads RVT Liberty for the
 # buffers, delay cells and flops only, so only those are swapped. In run r15 one scan link missed hold
-# by 2.8 ps at FF on the extracted wires.
+# by 0.6 ps at FF on the extracted wires.
 proc rvt_twin {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} twin]

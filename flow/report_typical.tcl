@@ -13,9 +13,9 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(TFU_ODB)
+read_spef $::env(TFU_SPEF)
 set ::clock_tree_built 1
 source $::env(TFU_SDC_FILE)
-read_spef $::env(TFU_SPEF)
 
 # Report the worst slew at the clock pins of registers and macros
 set limit 60.0
