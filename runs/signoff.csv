@@ -10,8 +10,8 @@ tfu,excepted_endpoints,0
 tfu,exceptions,4
 tfu,hold_slack_ns,0.004055
 tfu,period_ns,0.889
-tfu,power_mw,45.2848
-tfu,setup_slack_ns,0.028077
+tfu,power_mw,45.285
+tfu,setup_slack_ns,0.048488
 tfu,synth_cells,45545
 tfu,timed_endpoints,32516
 tfu,wire_length_um,414498
