@@ -70,7 +70,7 @@ interface lies on that edge in the cache's pin order. Bits ascend from west
 to east. Each pin is 0.2 um deep from the die edge, on M5 (24 nm wide) or M7
 (32 nm wide), and the two layers are mixed along the edge. The LEF gives the
 exact position and layer of every pin, and the cache's pins must match them.
-The spans below are those of the final database of record r15 (``make pin-report``).
+The spans below are those of the final database of record r17 (``make pin-report``).
 
 =========  =====  ====================  ==============================================================
 Group      Pins   Span (um from west)   Order, west to east
@@ -83,7 +83,7 @@ Result     274    164.480 to 200.864    ``res_valid``, ``res_ready``, ``res_data
 The texel group holds banks 0 to 3 in that order, about 34 um each. The
 AXI4-Lite ports, clocks, resets and scan ports, 143 pins, are on the west
 edge on M4, in the order of the pin file from north to south, between
-37.968 and 101.304 um from the south edge in record r15.
+37.968 and 101.304 um from the south edge in record r17.
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its power mesh.
 The abstract obstructs M1 to M9 over the whole die, so you must route no
@@ -94,7 +94,7 @@ Power
 =====
 
 The supply pins are the block's M9 straps, which run north to south (nine
-for VDD and ten for VSS in record r15, 1.6 um wide, each rail's straps
+for VDD and ten for VSS in record r17, 1.6 um wide, each rail's straps
 21.6 um apart). Inside the block the grid has M1 and
 M2 rails, M5 and M6 straps and an M8 and M9 mesh. Connect your grid to every
 M9 strap. The abstract obstructs the rest of M9 over the block.
@@ -105,7 +105,7 @@ your grid up to those pins adds to it, so the chip's budget must leave the
 block this share.
 
 ==================================  ========================
-Figure, record r15 (estimate)       Value
+Figure, record r17 (estimate)       Value
 ==================================  ========================
 Worst static drop on VDD            13.5 mV (1.92%)
 Worst static drop on VSS            10.5 mV (1.50%)
@@ -133,7 +133,7 @@ delay of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 its pin, so your clock tree can balance the block against its neighbours.
 
 ==================================  ==============  ==============
-Figure (ps), record r15             core_clk        axi_clk
+Figure (ps), record r17             core_clk        axi_clk
 ==================================  ==============  ==============
 Insertion delay at SS, mean         364.1           363.8
 Insertion delay at SS, range        335.4 to 387.9  348.7 to 371.1
@@ -215,7 +215,7 @@ Each scan flop (``SDFHx1``) passes its value inverted to the next, so a
 chain returns its pattern true or inverted according to its count of
 inversions. ``scripts/scan_shift_sim.py`` reports the polarity of each chain.
 
-The lengths are those of record r15, the same as in release 1.0. The flops are
+The lengths are those of record r17, the same as in release 1.0. The flops are
 the RVT ``SDFHx1_ASAP7_75t_R`` except 26 that repair made SLVT.
 
 ==========  ==========  ===============

@@ -436,7 +436,10 @@ at SS, so the target for the core_clk tree is 23 ps at FF and 40 ps at SS,
 between any two registers. Run r09 reached 38.2 ps at FF and 53.0 ps at
 SS, and run r11, with the early registers delayed, 30.4 ps at FF and 41.2 ps
 at SS, so the target is not met. The tree of release 1.1, built for power,
-reached 30.3 ps at FF and 52.5 ps at SS in run r15. What is left is the window that the moves
+reached 30.3 ps at FF and 52.5 ps at SS in run r15. Its tree already read
+53.9 ps at SS at the end of the tree stage, and from there to the routed
+wires each register moved by 6.2 ps (standard deviation), up to 26 ps
+(runs/r17). What is left is the window that the moves
 keep: a gate moves a whole tree level, 25 to 40 ps, so a gate whose latest
 register is up to 20 ps after the mean stays, and early registers are lifted
 only to within 15 ps before it. At FF the tree's delays came out 0.74 times
@@ -516,11 +519,12 @@ each with a margin of 10 ps over the estimated wires. Between the estimate
 after the tree and the extracted design of record r06, register endpoints
 within 40 ps of a miss lost 1 to 3 ps of hold slack at the 90th percentile
 and 3 to 6 ps at the 95th, so 10 ps covers nearly all of them, and run r09
-ended at +3.3 ps at FF. In run r15 a few port inputs and one scan link lost
-about 13 ps, and ended 2.8 ps short at FF. The ECO stage on the routed design
-swaps cell flavours only: LVT to SLVT for setup, and for a path under 1 ps
-of hold the RVT twins of its buffers, or of the launching leaf's clock
-buffer, which are slower and keep every wire. A margin of 20 ps, tried in
+ended at +3.3 ps at FF. In run r15 one scan link, a QN driving the next
+flop's SI with no cell between, lost over 10 ps and ended 0.6 ps short at
+FF. The ECO stage on the routed design swaps cell flavours only: LVT to
+SLVT for setup, and for a path under 1 ps of hold the RVT twins of its
+buffers, or of the launching leaf's clock buffer, which are slower and keep
+every wire. A margin of 20 ps, tried in
 record r07, nearly doubled the hold buffers.
 
 Each large class of hold buffers is removed at its cause rather than by

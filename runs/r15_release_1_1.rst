@@ -199,6 +199,7 @@ commit: the stages to routing ran from a clean checkout of 95ec487, and the
 ECO stage and those after it ran again at 2dd0e8d on the same build. The
 skew figures of the plan's target are missed. The clock slew at TT is 3.1 ps inside its limit (37.5 ps in release
 1.0). On the ``res_ready`` path the ECO's setup check and the sign-off
-differ by about 30 ps after the swaps; the cause was not traced. The
+differ by about 30 ps after the swaps. Run r17 traced it to the port
+reference, which the ECO chose before reading the routed wires. The
 power target is met on the sign-off's figure, and missed by 0.4 mW if the
 macro leakage is counted as in release 1.0.

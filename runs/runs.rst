@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Times are at SS in func unless the record
 says otherwise, and the routed rows give the sign-off figures. The record of
-each run is in this folder. ``signoff.csv`` holds the figures of record r15,
+each run is in this folder. ``signoff.csv`` holds the figures of record r17,
 written by ``signoff run --record``.
 
 .. list-table::
@@ -132,6 +132,22 @@ written by ``signoff run --record``.
    * - r15 release 1.1, commits 95ec487 (to routing) and 2dd0e8d (ECO on)
      - GDS, sign-off, views
      - +28.1
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,067.1
+   * - r16 release 1.1 of r15 repeated, clean clone of commit 6eb4de0
+     - GDS, sign-off
+     - +28.1
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,067.1
+   * - r17 release 1.1, clean clone of commit 1790da0 (ECO port reference fixed)
+     - GDS, sign-off, views
+     - +48.5
      - 0
      - +4.1 (FF)
      - 0

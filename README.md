@@ -13,34 +13,38 @@ policy and the counters. The block is hardened as one flat ASAP7 macro at
 
 ![Layout as placed, north edge up: the pin band along the north edge (pink), the four latency FIFO SRAMs at the south-west corner (green), the five output FIFO SRAMs at the south-east corner (cyan), and the standard cells between them](doc/images/tfu_placement.png)
 
-The picture is the final database of run r15 drawn as placed, with the
+The picture is the final database of run r17 drawn as placed, with the
 macros filled and the signal pins shown (`make picture-placement`). The
 routed view of the same database is `doc/images/tfu_routed.png`
 (`make picture-final`). Both were reduced to 64 colours with ImageMagick.
 
 ## Status
 
-Release 1.1 is run r15, built from the frozen RTL of commit 47a1276. Its
-`make signoff` ran once from a clean checkout of commit 95ec487 in an empty
-build folder on 8 threads, to a routed GDS and a whole sign-off, and failed
-on one item: hold at FF missed by 0.6 ps on one scan link. The ECO stage
-was then given RVT swaps for hold (commit 2dd0e8d), and `make signoff` ran
-again in the same build from that stage on; every stage before it had
-unchanged inputs and was not run again. That sign-off gave SIGNOFF OPEN,
-with 28 checks passed and `record` open, because `runs/signoff.csv` held
-release 1.0's figures.
-`signoff run signoff/tfu.toml --record` on the same database passed 28
-checks and wrote `runs/signoff.csv`, and failed only because the pending
-row for `record` then had nothing under it. With the row removed and the record committed, `signoff run signoff/tfu.toml --release` gave
-SIGNOFF PASS with 29 checks passed, `lock` and `record` among them (see Release 1.1). `signoff/pending` is
-empty, and every own check passed. The block is **signed off** on run
-r15. The plan's core_clk skew target is missed (see Open).
+Release 1.1 is run r17, built from the frozen RTL of commit 47a1276. Its
+`make signoff` ran once, uninterrupted, from a clean checkout of commit
+1790da0 in an empty build folder on 8 threads, to a routed GDS and a whole
+sign-off. The sign-off gave SIGNOFF OPEN with 28 checks passed and only
+`record` open, on its pending row, because `runs/signoff.csv` still held
+run r15's figures and the fixed ECO moved setup at SS from +28.1 to
++48.5 ps. `signoff run signoff/tfu.toml --record` on the same database
+wrote `runs/signoff.csv` from it. With the record committed and the row
+removed, `signoff run signoff/tfu.toml --release` gave SIGNOFF PASS
+with 29 checks passed, `lock` and `record` among them (see Release 1.1).
+`signoff/pending` is empty, and every own check passed. The block is
+**signed off** on run r17. The plan's core_clk skew target is missed (see
+Open).
+
+Run r15 was the first build of release 1.1. Run r16 repeated it from a
+clean checkout of commit 6eb4de0, uninterrupted, with SIGNOFF PASS (29
+checks) and every figure equal to r15's. Run r17 differs from it only in
+the ECO stage, which now reads the constraints after the routed wires and
+makes one swap in place of 21 (see Closure).
 
 Release 1.0 (run r11, commit 669bd27) stays buildable from its commit, and
 its figures stand in the last column. Run r12 repeated it from a clean
 checkout of commit 08e7f65 with the same figures to the last digit.
 
-| Target | Specification | Release 1.1, r15 | Release 1.0, r11 |
+| Target | Specification | Release 1.1, r17 | Release 1.0, r11 |
 |---|---|---|---|
 | Function | bit-exact against the reference model | 12 of 12 bench runs on RTL, 24 of 24 gate-level runs | the same |
 | Throughput, 32-bit formats | 1,000 quads per kilocycle | 1,000, also on the final netlist | 1,000 |
@@ -50,7 +54,7 @@ checkout of commit 08e7f65 with the same figures to the last digit.
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | the same |
 | Power at TT, workload | at most 46.0 mW (release 1.1), about 30 mW (plan estimate) | **45.3 mW**, of which 11.0 mW specified macro power | 52.7 mW |
 | Clock network power at TT | at most 4.65 mW, half of release 1.0's | **4.41 mW** (634 cells) | 9.31 mW (1,963 cells) |
-| Setup, func | no negative slack | +28.1 ps at SS, +136.1 ps at TT, +181.6 ps at FF | +34.5 / +118.9 / +161.1 ps |
+| Setup, func | no negative slack | +48.5 ps at SS, +140.5 ps at TT, +181.6 ps at FF | +34.5 / +118.9 / +161.1 ps |
 | Setup, shift | no negative slack | +4,252.1 ps at SS | +4,229.0 ps at SS |
 | Hold, both modes | no negative slack | +4.1 ps at FF, +14.0 ps at TT, +22.2 ps at SS | +2.9 ps at FF, +13.0 at TT, +16.2 at SS |
 | Slew, capacitance | Liberty and SDC limits | 0 pins over at SS, TT, FF in both modes; worst slew 253.4 ps against 320 ps | worst slew 255.0 ps against 320 ps |
@@ -80,8 +84,9 @@ its flat timing, and no separate flat timing script exists.
 ## Power
 
 `scripts/power_breakdown.py` sums the sign-off's power of every instance
-(TT, the workload on the final netlist) by kind. Release 1.0's figures are
-from its repeat, run r12.
+(TT, the workload on the final netlist) by kind. Release 1.1's figures are
+from run r17 (r15's and r16's are the same to 1 uW), release 1.0's from its
+repeat, run r12.
 
 | Kind | Release 1.0 cells | mW | Release 1.1 cells | mW |
 |---|---|---|---|---|
@@ -126,10 +131,22 @@ of the post-tree steps and the clock gates, and equals the sign-off's
 ## Closure
 
 Release 1.1 changed only the flow (see Power), and its misses were closed
-as follows. Its extracted design missed hold by 2.8 ps at FF on port
-inputs and one scan link, 13 ps worse than global route's estimate, and
-the ECO stage now mends such paths by RVT swaps, which need no new wires
-(runs/r15). The history below is release 1.0's.
+as follows. Its extracted design missed hold by 0.6 ps at FF on one scan
+link, whose QN drives the next flop's SI with no cell between, and the ECO
+stage now mends such a path by an RVT swap, which needs no new wires
+(runs/r15). The swap on that link is the RVT twin of the launching leaf's
+clock buffer, which adds 4.7 ps.
+
+The ECO of run r15 also made 20 swaps on input paths that the sign-off
+never saw short of hold, and cost the `res_ready` path 20 ps of setup. The
+port budgets count from the register nearest the mean clock arrival, which
+the constraints choose when they are read. The ECO and the two final
+reports read them before the routed wires, so they counted from a register
+24.9 ps before the routed mean and saw every input port 25 ps early. They
+now read the wires first, and agree with the sign-off within 1.5 ps
+(runs/r17).
+
+The history below is release 1.0's.
 
 The RTL is frozen at commit 47a1276 and the outline with it (core
 198.774 x 99.360 um, die 203.094 x 103.680 um, written as fixed figures in
@@ -167,7 +184,7 @@ choose LVT to SLVT swaps on the extracted wires and makes them with
 `swapMaster` on the routed database; in r10 and r11 setup was met and it
 swapped nothing. Since release 1.1 it also gives the buffers of a path that
 misses hold, or the launching leaf's clock buffer, their slower RVT twins
-(21 swaps in r15).
+(one swap in r17).
 
 Every `repair_design` keeps a 20% slew and capacitance margin, and one runs
 again after hold repair, for the `scan_en` and reset trees that crossed the
@@ -175,18 +192,17 @@ slew limit in r06; the one at global route keeps 40% of slew.
 
 ## Open
 
-- core_clk skew: 52.5 / 30.3 ps at SS and FF (r15) against the plan's 40 and
-  23 ps. Release 1.0 reached 41.2 and 30.4 ps after three attempts at its
-  causes (gate moves in r08, an early gate delayed in r09, early registers
-  delayed in r10 and r11). The tree of release 1.1, built for power with
-  leaves of 24 registers, starts wider (48.8 ps at SS after the tree in
-  run r13's run c against 37.3 ps), and no further attempt was made on it.
-  Hold is met at every corner with fewer hold cells than in release 1.0.
-- Release 1.1 was not built by one uninterrupted `make signoff` of its
-  final commit: the stages to routing ran from a clean checkout of commit
-  95ec487, and the ECO stage and those after it ran again at commit
-  2dd0e8d on the same build (runs/r15). No whole run of 2dd0e8d has been
-  made.
+- core_clk skew: 52.5 / 30.3 ps at SS and FF (r17, as in r15) against the
+  plan's 40 and 23 ps. Release 1.0 reached 41.2 and 30.4 ps after three
+  attempts at its causes (gate moves in r08, an early gate delayed in r09,
+  early registers delayed in r10 and r11). The tree of release 1.1, built
+  for power with leaves of 24 registers, already reads 53.9 ps at SS at the
+  end of the tree stage: one register 27.8 ps early, which the early-leaf
+  step gave one delay cell where it needed two, and two leaves 19 to 26 ps
+  late. From the tree's estimate to the routed wires each register then
+  moves by 6.2 ps (standard deviation), up to 26 ps (runs/r17). No further
+  attempt was made on it. Hold is met at every corner with fewer hold cells
+  than in release 1.0.
 - The ECO stage cannot add cells or route. It swaps cell flavours only,
   LVT to SLVT for setup and to RVT for hold, so a miss that swaps cannot
   mend goes back to the earlier stages.
@@ -208,11 +224,9 @@ slew limit in r06; the one at global route keeps 40% of slew.
   that leakage, against the 12.7% asked.
 - The clock slew at TT is 56.9 ps against 60 ps on the slowest leaf
   (37.5 ps in release 1.0).
-- The sign-off's worst setup path after the ECO runs from `res_ready` to
-  `out_fifo.res_data[172]`, +28.1 ps at SS, where the first sign-off of the
-  run read +49.3 ps. The ECO's own setup check read +57.6 ps after its
-  swaps, so on that port path it and the sign-off differ by about 30 ps.
-  The cause was not traced.
+- The flow's final report and ECO choose the port reference with two
+  corners loaded, and read setup 1.5 ps better than the sign-off, which
+  loads one (runs/r17).
 - Power and IR drop rest on the specified macro power and typical-only
   SRAM views, so they are estimates.
 
@@ -233,20 +247,27 @@ make ci
 `signoff` (lock, design, bench, coverage, mutants), the flow through
 placement, the floorplan check, the scan shift simulation on the placed
 netlist, `signoff --early` on the placed database, and the project's pytest
-tests. In a clean clone of commit 05a3786 (the flow of run r15, with its
-record) with an empty HOME it passed in 16 minutes on 8 threads, and the 57
-pytest tests passed. Later commits change only documents.
+tests. In a clean clone of commit 1790da0 (the flow of run r17) with an
+empty HOME it passed in 17 minutes on 8 threads, and the 57 pytest tests
+passed. Later commits change only documents, the run records,
+`runs/signoff.csv` and `signoff/pending`.
 
 ## Release 1.1
 
-Release 1.1 is the design of run r15: the RTL of commit 47a1276, the flow
-to routing of commit 95ec487 and the ECO stage of commit 2dd0e8d, with the
-figures above. Later commits change only the documents, the run records and
-`runs/signoff.csv`. It cuts the sign-off power from 52.7 to 45.3 mW and the
-clock network from 9.31 to 4.41 mW at the same RTL, outline, pin file,
-constraints and limits. On r15's database `signoff run signoff/tfu.toml
---release`, with the record of commit 05a3786, gave SIGNOFF PASS with 29 checks passed, `lock` and `record` among them. `make views` built every hand-off
-view from r15's final database, and `make check-views` passed 25 of 25 checks.
+Release 1.1 is the design of run r17: the RTL of commit 47a1276 and the
+flow of commit 1790da0, with the figures above. Later commits change only
+the documents, the run records, `runs/signoff.csv` and `signoff/pending`.
+It cuts the sign-off power from 52.7 to 45.3 mW and the clock network from
+9.31 to 4.41 mW at the same RTL, outline, pin file, constraints and limits.
+On r17's database `signoff run signoff/tfu.toml --release`, with the record
+of commit 0c80113, gave SIGNOFF PASS with 29 checks passed, `lock` and
+`record` among them. `make views` built every hand-off view from r17's
+final database, and `make check-views` passed 25 of 25 checks.
+
+The first build of release 1.1, run r15 (flow to routing of commit 95ec487,
+ECO stage of commit 2dd0e8d), and its clean repeat r16 (commit 6eb4de0)
+gave SIGNOFF PASS with 29 checks each. They differ from r17 only in the 21
+swaps of their ECO, and in setup at SS (+28.1 ps).
 
 ## Release 1.0
 
