@@ -247,10 +247,10 @@ make ci
 `signoff` (lock, design, bench, coverage, mutants), the flow through
 placement, the floorplan check, the scan shift simulation on the placed
 netlist, `signoff --early` on the placed database, and the project's pytest
-tests. In a clean clone of commit 1790da0 (the flow of run r17) with an
-empty HOME it passed in 17 minutes on 8 threads, and the 57 pytest tests
-passed. Later commits change only documents, the run records,
-`runs/signoff.csv` and `signoff/pending`.
+tests. With an empty HOME on 8 threads it passed in clean clones of commit
+1790da0 (the flow of run r17; 17 minutes, sharing the machine with a run)
+and of commit 310453f (its record and documents; 10 minutes), and the 57
+pytest tests passed each time. Later commits change only documents.
 
 ## Release 1.1
 
