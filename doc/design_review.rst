@@ -143,3 +143,61 @@ of them.
        after it. The request intake samples on the edge that accepts the
        request, so a request on the write edge sees the old value.
      - ``test=axi``
+
+Review of the writable counters (release 1.2)
+=============================================
+
+Before the RTL patch of release 1.2 was written, one further reviewer, who
+had no part in the design, was given the requirements, the plan and the
+change (counter writes that load the counter under the strobes on the first
+core_clk edge after the write edge), and worked concrete cases across the
+load's crossing from axi_clk, the counters' clock-gate enables, reset, the
+read path and the response. No flow was run. The reviewer's answers on
+the open points of the change (the load edge, the merge of a pending event
+with the written bytes, the all-strobes-low write, the outcome of every
+meeting) were taken over into the Interface specification, Counters and
+Requests that meet. Its findings, with their fixes and tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The load acts on the first core_clk edge of the two-cycle request
+       from axi_clk, found by comparing the request with its value one
+       core_clk edge earlier (``clear_seen``). If that register were reset
+       by the core reset, a write whose load edge fell on R0 would load
+       again on R1.
+     - Serious
+     - None needed: ``clear_seen`` has no reset in release 1.1 already, and
+       the patch keeps it so, with a comment giving the reason.
+     - ``test=core_reset +then=counter_reset``, reset 3 (load edge on R0).
+       A copy of the patched RTL with a reset on ``clear_seen`` failed it
+       (read A5A50003 where 0 was expected).
+   * - E2
+     - A counter write whose load edge falls on E1 to R0 of a core reset
+       answers OKAY but is lost. The reviewer proposed SLVERR for it.
+     - Minor
+     - Declined. The AXI slave is not in reset, and no response of the
+       slave depends on the core domain, so the response stays OKAY. The
+       Interface specification states that the load is lost, as a
+       COUNTER_CLEAR write's clear is lost in the same window.
+     - ``test=core_reset +then=counter_reset``, resets 2 and 3
+   * - E3
+     - The load adds paths from the write data, strobe and address
+       registers of the AXI slave to every counter register and to the
+       counters' clock-gate enables. These are new hold paths between the
+       two clocks, which the ECO has to repair without moving release 1.1's
+       cells.
+     - Minor
+     - The ECO repairs hold on the changed nets on global-route parasitics,
+       with 10 ps of margin as release 1.1's flow keeps, and its timing stage
+       on the extracted wires then swaps flavours as in release 1.1. The
+       added delay cells are counted in the ECO's ``cells_added`` goal.
+     - Sign-off timing of the ECO's database (hold at FF, SS and TT in
+       both modes)

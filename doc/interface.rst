@@ -468,32 +468,32 @@ Address bits 1:0 are ignored, and bits 11:2 select the register.
      - bit 0 STRICT, bit 1 FLAG_ANY, bits 31:2 read 0
    * - 0x030
      - QUADS_IN
-     - RO
+     - RW
      - 0, core reset
      - accepted requests
    * - 0x034
      - QUADS_OUT
-     - RO
+     - RW
      - 0, core reset
      - accepted results
    * - 0x038
      - BORDER_PIXELS
-     - RO
+     - RW
      - 0, core reset
      - pixels of accepted results with a channel from the border
    * - 0x03C
      - FLAG_PIXELS
-     - RO
+     - RW
      - 0, core reset
      - flagged pixels of accepted results
    * - 0x040
      - STALL_CYCLES
-     - RO
+     - RW
      - 0, core reset
      - cycles with ``res_valid`` high and ``res_ready`` low
    * - 0x044
      - ERRORS
-     - RO
+     - RW
      - 0, core reset
      - accepted requests of format 7
    * - 0x04C
@@ -521,6 +521,13 @@ Counters
    ends the stalled cycle. BORDER_PIXELS and FLAG_PIXELS add 0 to 4 for one
    result. A read returns the counter's value just before the edge that
    accepts the read address, so events on that edge are not included.
+
+   A write loads the counter with the write data, byte by byte under the
+   strobes, on the first core_clk edge after the write edge (the load edge).
+   A byte whose strobe is low keeps the value that the counter has just
+   after the write edge, events on the write edge included. A write with
+   every strobe low answers OKAY and has no effect. In release 1.1 the
+   counters were read-only, and a write to one answered SLVERR.
 
 COUNTER_CLEAR
    A write clears the counters when ``axi_wstrb[0]`` and ``axi_wdata[0]`` are
@@ -556,7 +563,7 @@ Responses
    ==============================================  ============  ===========
    read or write of a mapped register              OKAY (2'b00)  value
    read of COUNTER_CLEAR                           OKAY          0
-   write to ID or a counter                        SLVERR        no effect
+   write to ID                                     SLVERR        no effect
    read or write of any other offset               SLVERR        0
    ==============================================  ============  ===========
 
@@ -581,6 +588,14 @@ For COUNTER_CLEAR the counters read zero from the first core_clk edge after
 the write edge (the clear edge) on. Events on the write edge are counted and
 then cleared. Events on the clear edge are lost, because the clear wins over
 an increment. Events on later edges count.
+
+A counter write works the same way on its own counter. The counter holds the
+loaded value from the load edge on. An event of that counter on the write edge
+is counted and then overwritten in the written bytes, an event on the load
+edge is lost, and events on later edges count from the loaded value. The
+other counters are not affected. A read accepted on the write edge returns the
+value before the load, and a read accepted on any later axi_clk edge returns
+the loaded value and the events after the load edge.
 
 Requests that meet
 ==================
@@ -615,6 +630,39 @@ Requests that meet
    * - Read of a counter accepted on the next axi_clk edge after the write
        edge of COUNTER_CLEAR
      - Returns 0.
+   * - Counter write against an event of that counter on the write edge
+     - The event counts. On the load edge the written bytes take the write
+       data, and the other bytes keep the value with the event.
+   * - Counter write against an event of that counter on the load edge
+     - The event is lost.
+   * - Counter write against events of other counters on the write or load
+       edge
+     - They count as usual.
+   * - Read of a counter accepted on the write edge of a write to it
+     - Returns the value before the load.
+   * - Read of a counter accepted on the next axi_clk edge after the write
+       edge of a write to it
+     - Returns the loaded value. An event on the load edge is not in it.
+   * - Counter write with some strobes low on a running counter
+     - The written bytes take the write data. The others keep the value just
+       after the write edge, so a carry out of a written byte into them on the
+       write edge stays, and none follows on the load edge. Events after the
+       load edge count from the merged value.
+   * - Counter write with every strobe low
+     - Answers OKAY and has no effect. Events on the load edge count.
+   * - Counter write whose load edge is E0 of a core reset
+     - The counter is loaded on E0 and cleared from E1.
+   * - Counter write whose load edge is E1 to R0 of a core reset
+     - Answers OKAY. The load is lost and the counter reads zero.
+   * - Counter write whose load edge is R1 or later
+     - The counter is loaded as usual.
+   * - Counter write whose write edge is E0 of an AXI reset
+     - Discarded, as every write on E0. No load follows.
+   * - Counter write whose write edge is the last axi_clk edge before E0 of
+       an AXI reset
+     - The counter is loaded on the load edge, which comes before E0. The
+       response completes on E0 if the master accepts it there, and is
+       dropped otherwise.
    * - Counter event on the edge that accepts a read of that counter
      - Not in this read. The next read includes it.
    * - Events of several counters on one edge
@@ -665,7 +713,9 @@ Core reset alone
    until the first result after the reset. The AXI registers keep their
    values and the AXI slave keeps working. Border and POLICY writes take
    effect as usual, a counter read accepted after E1 returns zero until an
-   event counts again, and a COUNTER_CLEAR write answers OKAY. The address unit and the L1 cache must be
+   event counts again or a write loads the counter, and counter and
+   COUNTER_CLEAR writes answer OKAY. A counter write whose load edge falls on
+   E1 to R0 is lost. The address unit and the L1 cache must be
    reset together with the core domain.
 
 AXI reset alone

@@ -243,9 +243,12 @@ Offset           Name                Access   Content
 0x010, 0x014     BORDER_MIN_LO, HI   RW       border value for minimum quads
 0x018, 0x01C     BORDER_MAX_LO, HI   RW       border value for maximum quads
 0x020            POLICY              RW       STRICT (bit 0), FLAG_ANY (bit 1)
-0x030 to 0x044   six counters        RO       32-bit wrapping, on core_clk
+0x030 to 0x044   six counters        RW       32-bit wrapping, on core_clk
 0x04C            COUNTER_CLEAR       WO       clears every counter
 ===============  ==================  =======  ========================================
+
+The counters were read-only in releases 1.0 and 1.1, where a write to one
+answered SLVERR. Release 1.2 makes them writable (see Release 1.2 below).
 
 A write to a LO half goes to a shadow register and takes effect with the
 write to its HI half, so a quad never sees half of a new border value. The
@@ -702,7 +705,8 @@ No.  Change                                                  Why no test sees it
                                                              output FIFO, so ``res_data`` cannot change.
 29   bit 19 of the upper part of the FLAG_PIXELS counter     The change shows only once the counter passes 2^27, about
      stuck at 0                                              33.5 million cycles of four flagged pixels a cycle, and no
-                                                             register write presets a counter.
+                                                             register write presets a counter in release 1.1. Release
+                                                             1.2's counter writes reach it (see Release 1.2).
 ===  ======================================================  ==========================================================
 
 Trial cases for 19 and 21 (NaN taps at positions 6 and 22 beside +infinity
@@ -710,3 +714,76 @@ and the largest finite values in every format, and 37 stall and reset
 sequences with gaps between the two RGBA16 beats) passed under each mutant,
 as the table predicts. The reasons are argued from the specification and
 those trials; no formal proof was run.
+
+Release 1.2: writable counters
+==============================
+
+Release 1.2 lets a write load any of the six counters, byte by byte under
+the strobes, on the first core_clk edge after the write edge, as the
+Interface specification, Counters, describes. It is a functional ECO on
+release 1.1's routed database. The RTL, testbench, cases, constraints and
+flow of release 1.1 stay as they are, and ``make`` still builds release 1.1.
+
+Function
+--------
+
+The AXI slave decodes the six counter words and answers a counter write
+OKAY. It raises the same one-axi_clk-cycle request to the counters that a
+COUNTER_CLEAR write raises (``clear_request``, whose name is kept), and
+passes the held write address, data and strobes along with it. The counters
+act on the request's first core_clk edge, found as in release 1.1 by
+comparing it with its value one core_clk edge earlier (``clear_seen``, which
+has no reset). On that load edge the counter takes the written bytes over
+its count with the pending event (so an event of the write edge counts and
+is then overwritten), and its two clock gates open. The event of the load
+edge is dropped on the edge after it, when it would be counted, because
+masking it on the load edge itself would split the register that release
+1.1's synthesis shares between the three result events. The patch adds no
+register and no clock gate: the patched synthesis has the same 7,619 flops
+and 37 clock gates.
+
+The load crosses from axi_clk to core_clk as COUNTER_CLEAR does: the two
+clocks are related with a fixed phase, so ``clear_request`` and the held
+address, data and strobe registers reach the counters as synchronous paths
+timed within one core period, and the sign-off's crossings check takes them
+as such. The data and strobe registers hold their values for the whole
+request, since the slave accepts no new write until the response is taken.
+
+The ECO
+-------
+
+``make eco-layout`` runs the ECO from release 1.1's final database
+(``build/tfu/final.odb``) to a GDS, in these stages:
+
+#. ``eco-src`` copies the RTL, testbench, model and cases to
+   ``build/eco/src`` and applies ``eco/patches/*.patch``.
+#. ``eco-synth`` synthesizes the patched RTL with release 1.1's synthesis
+   settings (``build/eco/synth.v``, the sign-off's ``files.synth``).
+#. ``eco-patch`` (``eco/netlist_patch.py``) finds the netlist difference.
+   Both netlists are simulated with the same 4,096 random values on their
+   ports and register outputs, at every register input, clock-gate enable
+   and output port. Every such endpoint of the patched modules whose logic
+   cone is mapped differently is then proved equal or refuted by Yosys
+   (``miter -equiv`` and ``sat``), one small file each, because random
+   values miss a change that needs many conditions at once. The changed
+   endpoints get the cones of the patched netlist, copied cell by cell down
+   to signals that release 1.1's netlist already has with the same
+   structure, and the difference is written as an edit list.
+#. ``eco-netlist`` (``eco/eco_netlist.tcl``) applies the edit list to the
+   database, sweeps the gates behind the rewired pins that drive nothing any
+   more, places each new cell at the mean of its connected pins and
+   legalizes it with every start cell locked, removes the wires of the
+   changed nets, and repairs slew, setup and hold on global-route parasitics
+   with every start cell and every unchanged net held. It stops if any start
+   cell moved.
+#. ``eco-route`` (``eco/eco_route.tcl``) routes the changed nets in detail,
+   repairs antennas, fills the rows again and connects the supplies of the
+   new cells.
+#. ``eco-final`` runs release 1.1's own timing ECO stage (``flow/eco.tcl``
+   and ``flow/eco_apply.tcl``: flavour swaps on the extracted wires), the
+   flow's final report and GDS, and the final and typical reports.
+
+``signoff/tfu_eco.toml`` signs the result off with the same locked limits,
+the patched RTL and bench, and a ``[frozen]`` table against release 1.1's
+final database, whose goals on added, removed and moved cells and rerouted
+nets were set from the edit list before the first ECO run.
