@@ -178,6 +178,7 @@ gds: final
 signoff: gds
 	signoff run signoff/tfu.toml
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-signoff
 
 own-checks:
 	python3 scripts/check_floorplan.py $(OUT)/placed.odb
@@ -203,10 +204,11 @@ early:
 scan-sim:
 	python3 scripts/scan_shift_sim.py $(OUT)/placed.odb --build $(BUILD_DIR)/scan_shift
 
-ci: bench place check-floorplan scan-sim early test
+ci: bench place check-floorplan scan-sim early test eco-bench
 
 # Hand-off views
 include flow/views.mk
+include eco/eco.mk
 
 # Restart from a stage
 # ORFS follows the RTL and the libraries but not the settings, so a changed

@@ -1,0 +1,383 @@
+# Functional ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source /opt/signoff/sdc.tcl
+set_thread_count $::env(NUM_CORES)
+
+# Load the start database
+read_db $::env(TFU_ECO_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(TFU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Record every cell of the start database
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+puts "eco_netlist: [dict size $start_cells] cells and [dict size $start_nets] nets in the start database, fill aside"
+
+# Take out the fill and start the incremental global route
+remove_fillers
+global_route -start_incremental
+
+# Find a database instance by its name in the synthesized netlist
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  if {$inst eq "NULL"} {
+    error "eco_netlist: no instance $name in the database"
+  }
+  return $inst
+}
+
+# Take an input port's signal after its buffer chain
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco_netlist: no port $name"
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]]} {
+      break
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      break
+    }
+    set net $output
+  }
+  if {$net eq [$bterm getNet]} {
+    error "eco_netlist: port $name has no buffer to take its signal from"
+  }
+  return $net
+}
+
+# Resolve a signal of the edit list to a database net
+set new_nets [dict create]
+proc signal {words} {
+  global new_nets block
+  lassign $words kind name pin
+  switch $kind {
+    port {
+      return [port_net $name]
+    }
+    pin {
+      set net [[[find_inst $name] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco_netlist: $name/$pin drives no net"
+      }
+      return $net
+    }
+    new {
+      if {![dict exists $new_nets $name]} {
+        dict set new_nets $name [odb::dbNet_create $block eco_net_[dict size $new_nets]]
+      }
+      return [dict get $new_nets $name]
+    }
+  }
+  error "eco_netlist: unknown signal $words"
+}
+
+# Apply the edit list
+set added {}
+set detached {}
+set rewired 0
+set edits [open $::env(TFU_ECO_PATCH)]
+while {[gets $edits line] >= 0} {
+  set words [split $line " "]
+  switch [lindex $words 0] {
+    cell {
+      set master [$db findMaster [lindex $words 2]]
+      if {$master eq "NULL"} {
+        error "eco_netlist: no master [lindex $words 2]"
+      }
+      lappend added [odb::dbInst_create $block $master [lindex $words 1]]
+    }
+    output -
+    input {
+      set inst [$block findInst [lindex $words 1]]
+      set iterm [$inst findITerm [lindex $words 2]]
+      if {[lindex $words 0] eq "output"} {
+        $iterm connect [signal [list new [lindex $words 3]]]
+      } else {
+        $iterm connect [signal [lrange $words 3 end]]
+      }
+    }
+    endpoint {
+      set iterm [[find_inst [lindex $words 1]] findITerm [lindex $words 2]]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [signal [lrange $words 3 end]]
+      lappend detached [$old getName]
+      incr rewired
+    }
+    default {
+      error "eco_netlist: cannot read $line"
+    }
+  }
+}
+close $edits
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "eco_netlist: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+puts "eco_netlist: [llength $added] cells added, $rewired register and clock gate pins rewired"
+
+# Remove the logic that drives nothing any more
+# Only the cones behind the rewired pins are swept, so that no cell that was
+# already unloaded in the start database goes.
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed {}
+set touched_nets {}
+set queue $detached
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [has_loads $net] || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && ![[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]} {
+    set outputs_loaded 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [has_loads [$iterm getNet]]} {
+        set outputs_loaded 1
+      }
+    }
+    if {!$outputs_loaded} {
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL"} {
+          lappend queue [$input getName]
+          lappend touched_nets [$input getName]
+        }
+      }
+      lappend removed [$driver getName]
+      odb::dbInst_destroy $driver
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco_netlist: [llength $removed] cells removed behind the rewired pins"
+
+# Place each new cell at the mean of its connected pins
+# Cells that meet only other new cells take their neighbours' places in
+# later rounds.
+proc pin_center {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    return ""
+  }
+  return [$inst getLocation]
+}
+set placed [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $placed [$other_inst getName]] || [lsearch -exact $added $other_inst] < 0} {
+          set location [pin_center $other]
+          if {$location ne ""} {
+            incr sum_x [lindex $location 0]
+            incr sum_y [lindex $location 1]
+            incr count
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+if {[dict size $placed] != [llength $added]} {
+  error "eco_netlist: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
+}
+
+# Legalize the new cells around the locked start cells
+proc legalize {} {
+  global start_cells
+  set block [ord::get_db_block]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+}
+legalize
+
+# Let the global router take the changed nets
+set reroute [dict create]
+foreach name [concat $detached $touched_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set reroute $name 1
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set reroute [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco_netlist: [dict size $reroute] nets unrouted for the changed logic"
+
+# Repair the new logic on global-route parasitics
+# The start cells keep their sizes and places, so only new cells are sized,
+# and buffers and delay cells go only on the changed nets: every other net
+# of the start database is held too, or hold repair would also buffer
+# release 1.1's paths within its margin, whose wires it would rip up.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held [$inst getName]
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_nets $name] && ![dict exists $reroute $name] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $name
+  }
+}
+puts "eco_netlist: [llength $held] start cells and [llength $held_nets] start nets held during repair"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+foreach name $held {
+  [$block findInst $name] setDoNotTouch 0
+}
+foreach name $held_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+# Check the start cells
+set moved 0
+set resized 0
+set gone 0
+foreach name [dict keys $start_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr gone
+    continue
+  }
+  lassign [dict get $start_cells $name] location orient master
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+    puts "eco_netlist: moved $name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+set total_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr total_added
+  }
+}
+puts "eco_netlist: start cells moved $moved, resized $resized, removed $gone; cells added $total_added"
+
+# Name the added cells for the picture and the run record
+set list [open $::env(TFU_ECO_ADDED) w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    puts $list "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $list
+if {$moved > 0} {
+  error "eco_netlist: $moved start cells moved"
+}
+write_db $::env(TFU_ECO_OUT)
