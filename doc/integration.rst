@@ -62,6 +62,26 @@ results. The IR drop and power figures rest on the specified macro power
 (1.5 mW per 128x64 macro and 1.0 mW per 64x64 macro), not on a measured
 value, so they are estimates as well.
 
+Release 1.2
+-----------
+
+Release 1.2 makes the six event counters writable (Interface
+specification, Registers and Counters): a write to a counter answers OKAY
+and loads it under the strobes on the first core_clk edge after the write
+edge, where release 1.1 answered SLVERR. No port, pin, clock or constraint
+changes. Software that relied on the SLVERR of a counter write must not
+write the counters by mistake any more, since such a write now loads them.
+
+Release 1.2 is an ECO on release 1.1's routed database, and its views are
+built by the same rules from the ECO's database: ``make eco-layout`` writes
+``build/eco/final.odb`` and ``final.gds``, and ``make views OUT=build/eco``
+and ``make eco-check-views`` write and compare ``build/eco/views`` with the
+same files and names as the table above. Every start cell, port shape and
+clock-tree cell of release 1.1 stays where it was, so the LEF, the pin file
+and the floorplan are the same, and a top level built on release 1.1's
+abstract takes release 1.2's in its place. The netlist, SPEF, timing models
+and GDS change.
+
 Pins and abutment
 =================
 

@@ -41,7 +41,7 @@ eco-netlist:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  TFU_ECO_START=$(ECO_START) TFU_ECO_PATCH=$(ECO)/patch.txt TFU_ECO_OUT=$(ECO_RESULTS)/eco_netlist.odb \
-	  TFU_ECO_ADDED=$(ECO)/added_cells.txt
+	  TFU_ECO_ADDED=$(ECO)/added_cells.txt TFU_ECO_PLACED=$(ECO_RESULTS)/eco_placed.odb
 
 # Detailed route of the changed nets, antenna repair and fill
 eco-route:

@@ -30,9 +30,13 @@ foreach net [$block getNets] {
 }
 puts "eco_netlist: [dict size $start_cells] cells and [dict size $start_nets] nets in the start database, fill aside"
 
-# Take out the fill and start the incremental global route
+# Take out the fill
+# The global router follows the netlist only between -start_incremental and
+# -end_incremental, and there every change of a cell's placement status
+# marks all its nets as changed. The edits, the sweep and the locking of the
+# start cells are therefore made outside it, and the changed nets are then
+# handed to it by reconnecting one pin of each (runs/r18).
 remove_fillers
-global_route -start_incremental
 
 # Find a database instance by its name in the synthesized netlist
 proc find_inst {name} {
@@ -106,6 +110,7 @@ proc signal {words} {
 # Apply the edit list
 set added {}
 set detached {}
+set rewired_insts [dict create]
 set rewired 0
 set edits [open $::env(TFU_ECO_PATCH)]
 while {[gets $edits line] >= 0} {
@@ -134,6 +139,7 @@ while {[gets $edits line] >= 0} {
       $iterm disconnect
       $iterm connect [signal [lrange $words 3 end]]
       lappend detached [$old getName]
+      dict set rewired_insts [[$iterm getInst] getName] 1
       incr rewired
     }
     default {
@@ -258,27 +264,30 @@ if {[dict size $placed] != [llength $added]} {
   error "eco_netlist: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
-# Legalize the new cells around the locked start cells
-proc legalize {} {
-  global start_cells
-  set block [ord::get_db_block]
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
+# Lock the start cells, so that only new cells are legalized
+set saved_status [dict create]
+proc lock_start {} {
+  global start_cells saved_status
+  set saved_status [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
-      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      dict set saved_status [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]]} {
-      $inst setPlacementStatus [dict get $statuses [$inst getName]]
-    }
+}
+proc unlock_start {} {
+  global saved_status
+  set block [ord::get_db_block]
+  foreach name [dict keys $saved_status] {
+    [$block findInst $name] setPlacementStatus [dict get $saved_status $name]
   }
 }
-legalize
+lock_start
+detailed_placement
+unlock_start
 
-# Let the global router take the changed nets
+# The changed nets: those behind the rewired pins and those of new cells
 set reroute [dict create]
 foreach name [concat $detached $touched_nets] {
   if {[$block findNet $name] ne "NULL"} {
@@ -292,25 +301,62 @@ foreach inst $added {
     }
   }
 }
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Route changed nets globally without their old wires
+# Reconnecting a pin hands a net to the incremental global router. The
+# start cells are locked around a legalization in the same window.
+proc route_changed {names legalize} {
+  set block [ord::get_db_block]
+  if {$legalize} {
+    lock_start
+  }
+  global_route -start_incremental
+  if {$legalize} {
+    detailed_placement
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  if {$legalize} {
+    unlock_start
   }
 }
-global_route -end_incremental
+route_changed [dict keys $reroute] 0
 puts "eco_netlist: [dict size $reroute] nets unrouted for the changed logic"
 
-# Repair the new logic on global-route parasitics
-# The start cells keep their sizes and places, so only new cells are sized,
-# and buffers and delay cells go only on the changed nets: every other net
-# of the start database is held too, or hold repair would also buffer
-# release 1.1's paths within its margin, whose wires it would rip up.
+write_db $::env(TFU_ECO_PLACED)
+
+# Repair the new logic
+# The start cells keep their sizes and places, and the start nets that the
+# patch does not touch keep their wires, so only new cells are sized, and
+# buffers and delay cells go only on changed nets. Release 1.1's own paths
+# would otherwise be buffered too wherever the estimate reads them within
+# the margins. The start nets that new cells also load are left free,
+# because setup repair stops (ODB-0372) when it swaps a new cell's pins on a
+# held net; a buffer on such a net that also loads a held cell stops
+# repair_design instead (RSZ-3006, logged below).
+# The rewired registers and clock gates are not held, so that hold repair
+# can put delay cells ahead of their rewired inputs; their masters have no
+# other size that the flow may use, so they can change only in flavour,
+# which keeps their footprint.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && ![dict exists $rewired_insts $name] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    lappend held [$inst getName]
+    lappend held $name
   }
 }
 set held_nets {}
@@ -322,25 +368,44 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_netlist: [llength $held] start cells and [llength $held_nets] start nets held during repair"
-estimate_parasitics -global_routing
+
+# The parasitics are estimated from placement, since the global router
+# holds routes only for the nets of the incremental windows in a session
+# that did not route the whole design (EST-0005, runs/r18).
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-legalize
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+if {[info exists ::env(TFU_ECO_STOP)]} {
+  exit
+}
+# A repair that cannot buffer a net because one of its loads is a held
+# start cell stops with RSZ-3006 (on the clear_seen register's output in
+# run r18). Each repair is therefore run on its own, and a stop is logged and
+# left to the sign-off's electrical and slack checks.
+foreach step {{repair_design_helper} {repair_timing_helper -setup} {repair_timing_helper -hold}} {
+  if {[catch {{*}$step} message]} {
+    puts "eco_netlist: $step stopped: $message"
+  }
+}
+set changed [dict keys $reroute]
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] && ![$net isSpecial]} {
+    lappend changed [$net getName]
+  }
+}
 foreach name $held {
   [$block findInst $name] setDoNotTouch 0
 }
 foreach name $held_nets {
   [$block findNet $name] setDoNotTouch 0
 }
+route_changed [lsort -unique $changed] 1
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # Check the start cells
 set moved 0

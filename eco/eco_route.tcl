@@ -50,9 +50,26 @@ foreach net [signal_nets] {
     }
   }
 }
-puts "eco_route: [llength [signal_nets]] signal nets, $unrouted without wires"
+puts "eco_route: [llength [signal_nets]] signal nets, $unrouted without wires, [llength $no_guide] of them without a guide"
+
+# Route the whole design globally where a changed net has no guide
+# The incremental global router of eco_netlist.tcl keeps the guides of
+# only part of the changed nets in the database (runs/r18). A global route
+# of every net writes a guide for each; the detailed wires of the other
+# nets stay as they are.
 if {[llength $no_guide] > 0} {
-  error "eco_route: [llength $no_guide] unrouted nets have no global route guide: [lrange $no_guide 0 9]"
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set no_guide {}
+  foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend no_guide [$net getName]
+    }
+  }
+  if {[llength $no_guide] > 0} {
+    error "eco_route: [llength $no_guide] unrouted nets have no global route guide: [lrange $no_guide 0 9]"
+  }
 }
 
 # The arguments of the flow's detailed route
