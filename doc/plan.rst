@@ -773,12 +773,18 @@ The ECO
    database, sweeps the gates behind the rewired pins that drive nothing any
    more, places each new cell at the mean of its connected pins and
    legalizes it with every start cell locked, removes the wires of the
-   changed nets, and repairs slew, setup and hold on global-route parasitics
-   with every start cell and every unchanged net held. It stops if any start
-   cell moved.
-#. ``eco-route`` (``eco/eco_route.tcl``) routes the changed nets in detail,
-   repairs antennas, fills the rows again and connects the supplies of the
-   new cells.
+   changed nets and routes them globally, and repairs slew, setup and hold
+   on placement parasitics. Every start cell is held but the rewired
+   registers and clock gates (which may change only in flavour), and every
+   start net but those that new cells load. It stops if any start cell
+   moved.
+#. ``eco-route`` (``eco/eco_route.tcl``) gives a global route to the
+   changed nets that have none, routes in detail, repairs antennas, fills
+   the rows again and connects the supplies of the new cells. The
+   installed detailed router loads no signal wire of the database and
+   routes every net with a guide again, so the stage takes the old wires
+   off and routes every net again from its guide (runs/r18). Routing only
+   the changed nets, with the others held as special wires, is open.
 #. ``eco-final`` runs release 1.1's own timing ECO stage (``flow/eco.tcl``
    and ``flow/eco_apply.tcl``: flavour swaps on the extracted wires), the
    flow's final report and GDS, and the final and typical reports.

@@ -6,6 +6,8 @@ ECO_RESULTS = $(WORK)/results/asap7/$(TOP)/eco
 ECO_REPORTS = $(WORK)/reports/asap7/$(TOP)/eco
 ECO_LOGS    = $(WORK)/logs/asap7/$(TOP)/eco
 ECO_START  ?= $(OUT)/final.odb
+# Threads of the ECO's detailed route, which reroutes every net
+ECO_ROUTE_THREADS = 14
 ECO_RTL     = $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'),$(CURDIR)/$(file))
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)"
 
@@ -45,7 +47,7 @@ eco-netlist:
 
 # Detailed route of the changed nets, antenna repair and fill
 eco-route:
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  TFU_ODB_IN=$(ECO_RESULTS)/eco_netlist.odb TFU_ODB_OUT=$(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 

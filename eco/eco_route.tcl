@@ -72,6 +72,21 @@ if {[llength $no_guide] > 0} {
   }
 }
 
+# Take the wires off every signal net and route them all again from their
+# guides. The installed detailed router loads no signal wire of the
+# database: its shape query equals an unrouted design's, and it routed every
+# net with a guide again. With the old wires left in, it stopped after 40
+# minutes with DRT-1231 (no access point) on a pin of an unchanged register
+# (reduce.pair_key[185], runs/r18).
+set destroyed 0
+foreach net [signal_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco_route: wires taken off $destroyed routed nets"
+
 # The arguments of the flow's detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]

@@ -3,12 +3,11 @@
 read_db $::env(TFU_ODB)
 set block [ord::get_db_block]
 
-# The cells that the ECO added, and the box around them
+# The cells that the ECO added, and the box that holds the middle 90% of
+# them in each direction (the repair's buffers near far loads lie outside)
 set names {}
-set x0 1e9
-set y0 1e9
-set x1 -1e9
-set y1 -1e9
+set xs {}
+set ys {}
 set list [open $::env(TFU_ECO_ADDED)]
 while {[gets $list line] >= 0} {
   set name [lindex [split $line " "] 0]
@@ -18,19 +17,25 @@ while {[gets $list line] >= 0} {
   }
   lappend names $name
   set box [$inst getBBox]
-  set x0 [expr {min($x0, [ord::dbu_to_microns [$box xMin]])}]
-  set y0 [expr {min($y0, [ord::dbu_to_microns [$box yMin]])}]
-  set x1 [expr {max($x1, [ord::dbu_to_microns [$box xMax]])}]
-  set y1 [expr {max($y1, [ord::dbu_to_microns [$box yMax]])}]
+  lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+  lappend ys [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
 }
 close $list
 if {[llength $names] == 0} {
   error "picture: no added cells listed"
 }
-puts [format "picture: %d added cells within x %.1f to %.1f um, y %.1f to %.1f um" [llength $names] $x0 $x1 $y0 $y1]
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+set x0 [percentile $xs 0.05]
+set x1 [percentile $xs 0.95]
+set y0 [percentile $ys 0.05]
+set y1 [percentile $ys 0.95]
+puts [format "picture: %d added cells, the middle 90%% within x %.1f to %.1f um, y %.1f to %.1f um" [llength $names] $x0 $x1 $y0 $y1]
 
 # Draw the cells as placed, without wires and fill, about 800 pixels wide
-set margin 2.0
+set margin 5.0
 set resolution [expr {($x1 - $x0 + 2 * $margin) / 800.0}]
 set commands ""
 foreach control {{Nets/*} {Shape Types/Routing/*} {Instances/Physical/Fill cell}} {

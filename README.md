@@ -20,6 +20,14 @@ routed view of the same database is `doc/images/tfu_routed.png`
 
 ## Status
 
+Release 1.2 makes the six event counters writable, as a functional ECO on
+release 1.1's routed database (see Release 1.2). It is run r18 and is
+**not signed off yet**. Its patched RTL and bench pass the function checks of
+`signoff/tfu_eco.toml`, and the ECO's netlist stage ran on release 1.1's
+final database with no start cell moved. The ECO's detailed route reroutes
+every net, so the `nets_rerouted` goal is missed, and the uninterrupted
+release run of `make signoff` has not been made (see Open).
+
 Release 1.1 is run r17, built from the frozen RTL of commit 47a1276. Its
 `make signoff` ran once, uninterrupted, from a clean checkout of commit
 1790da0 in an empty build folder on 8 threads, to a routed GDS and a whole
@@ -234,8 +242,9 @@ slew limit in r06; the one at global route keeps 40% of slew.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-Verilator, Icarus Verilog, KLayout and Python 3 with pytest. Only
-SIGNOFF PASS from `signoff run signoff/tfu.toml` counts as signed off.
+Verilator, Icarus Verilog, KLayout, ImageMagick, GNU patch and Python 3 with
+pytest. Only SIGNOFF PASS from `signoff run signoff/tfu.toml` (release 1.1)
+or `signoff run signoff/tfu_eco.toml` (release 1.2) counts as signed off.
 
 ## Test command
 
@@ -246,11 +255,44 @@ make ci
 `.ci/run` installs pytest and calls it. It runs the function checks of
 `signoff` (lock, design, bench, coverage, mutants), the flow through
 placement, the floorplan check, the scan shift simulation on the placed
-netlist, `signoff --early` on the placed database, and the project's pytest
-tests. With an empty HOME on 8 threads it passed in clean clones of commit
-1790da0 (the flow of run r17; 17 minutes, sharing the machine with a run)
-and of commit 310453f (its record and documents; 10 minutes), and the 57
-pytest tests passed each time. Later commits change only documents.
+netlist, `signoff --early` on the placed database, the project's pytest
+tests, and release 1.2's `make eco-bench` (the lock, design and bench
+checks of `signoff/tfu_eco.toml` on the patched copies, and the patched
+model's 17 tests). With an empty HOME on 8 threads it passed in a clean
+clone of commit 2a52d18 in 23 minutes, sharing the machine with the ECO's
+detailed route of run r18; the 57 pytest tests and the 12 patched bench
+runs passed. Release 1.1's commits 1790da0 and 310453f passed it in 17
+and 10 minutes, before the ECO checks were added.
+
+## Release 1.2
+
+Release 1.2 lets a write load any of the six counters under the strobes on
+the first core_clk edge after the write edge (Interface specification,
+Counters, and the new rows of Requests that meet). It is an ECO on release
+1.1's routed database: the RTL, testbench, cases, constraints and flow of
+release 1.1 stay as they are, `make` still builds release 1.1, and
+`signoff/tfu.toml` still signs it off (run r18 rebuilt it: SIGNOFF PASS,
+29 checks, every figure equal to r17's). The change is `eco/patches`, which
+`make eco-src` applies to copies under `build/eco/src`; the ECO's stages
+are described in the plan, Release 1.2, and `signoff/tfu_eco.toml` signs
+it off with the same locked limits, the patched RTL and bench, and a
+`[frozen]` table against release 1.1's final database.
+
+| Check, run r18 | Result |
+|---|---|
+| Patched bench | 12 of 12 runs (each release 1.1 case followed by `counter_wrap`, `counter_meet` or `counter_reset`); on release 1.1's RTL the three runs with new cases fail |
+| Coverage, mutants, fault | 323 of 323 lines, 164 of 164 branches; 28 of 30 mutants (93.3%), 20 of 20 in control; the stuck FLAG_PIXELS bit is caught by `counter_wrap` |
+| Model tests | 17 of 17 |
+| Netlist difference | 242 changed endpoints; 1,993 cells copied, 400 release 1.1 nets reused |
+| ECO netlist stage | 2,056 cells added, 1,214 removed, 0 start cells moved; setup +28.8 ps on placement estimates after repair |
+
+The ECO's detailed route could not route the changed nets alone: the
+installed router loads no signal wire of the database and routes every net
+with a guide again, and with the old wires left in it stopped on a pin
+without an access point of an unchanged register (runs/r18). The stage now
+takes every wire off and routes all nets again, so `nets_rerouted` counts
+every net; it is listed in `signoff/pending`, as is `record`, which holds no
+figures of release 1.2 until its release run.
 
 ## Release 1.1
 
@@ -296,6 +338,10 @@ sign-off ran on 47 of the die's 231 windows, as the command chooses.
 | `make cts-trial TRIAL=NAME TRIAL_ARGS=...`, `make clock-power TFU_ODB=...` | a trial clock tree on the placed design (`build/tfu/trials/NAME.odb`), and a clock network power estimate of a database with every clock gate open |
 | `make power-breakdown` | the sign-off power of the final database summed by cell kind and by RTL unit (`build/tfu/reports/power_breakdown.txt`), after `signoff run` |
 | `make views`, `make check-views` | the hand-off views in `build/tfu/views` from the final database, and their comparison with the pin file and the RTL top (see the Integration notes) |
+| `make eco-src`, `make eco-bench` | the patched copies of release 1.2 in `build/eco/src`, and the function checks of `signoff/tfu_eco.toml` (lock, design, bench) with the patched model's tests |
+| `make eco-synth`, `eco-patch`, `eco-netlist`, `eco-route`, `eco-final` | the ECO's stages: patched synthesis (`build/eco/synth.v`), netlist difference and edit list (`build/eco/patch.txt`, `patch_report.txt`), edits, placement and repair on release 1.1's final database, routing and fill, timing swaps, final report and GDS (`build/eco/final.odb`, `final.gds`) |
+| `make eco-layout`, `make eco-signoff` | every ECO stage from release 1.1's final database, timed (`build/eco/wall_time.txt`), and then `signoff run signoff/tfu_eco.toml` and the own checks on the ECO's database; `make signoff` runs both after release 1.1's |
+| `make views OUT=build/eco`, `make eco-check-views`, `make eco-picture` | the hand-off views of the ECO's database in `build/eco/views` and their comparison, and a picture of the area that the ECO changed (`build/eco/eco_area.png`) |
 
 `build/` holds every result and is never committed. ORFS does not follow
 changed settings, so after changing one, clean its stage first
@@ -313,6 +359,7 @@ changed settings, so after changing one, clean its stage first
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the project's floorplan, pin, macro, grid, scan, clock-tree, ECO and view scripts |
 | `scripts/` | own checks: floorplan targets, utilization, SLVT share, clock-tree match, scan shift and four-state simulations, view comparison; reports: hold cells by class, pin spans and supply straps, power by cell kind and unit |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations (`tfu.toml`, release 1.2's `tfu_eco.toml`), the locked limits and the pending list |
+| `eco/` | release 1.2: the RTL and bench patches, the patched design file, the netlist difference (`netlist_patch.py`), the ECO's stages and their make targets |
 | `doc/` | the plan, the interface specification, the design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
