@@ -80,7 +80,8 @@ same files and names as the table above. Every start cell, port shape and
 clock-tree cell of release 1.1 stays where it was, so the LEF, the pin file
 and the floorplan are the same, and a top level built on release 1.1's
 abstract takes release 1.2's in its place. The netlist, SPEF, timing models
-and GDS change.
+and GDS change. Release 1.2 is not signed off yet, and its views have not
+been built (see the README, Release 1.2).
 
 Pins and abutment
 =================

@@ -142,5 +142,45 @@ wires would not be seen as obstacles, and the new ones would short them.
 It was stopped during pin access.
 
 The stage now takes the wires off every net and routes all of them again
-from their guides on 14 threads, which makes every net a rerouted one
-(see Open items).
+from their guides on 14 threads (commit c9dd96c), which makes every net a
+rerouted one. That route converged far more slowly than release 1.1's own
+(8 threads, run r17's flow, rebuilt in this run):
+
+=========  ====================  ==========================
+Iteration  Release 1.1           ECO, started 02:57
+=========  ====================  ==========================
+0          26,227 (20.6 min)     33,871 (14.8 min)
+1          6,067 (25.8 min)      13,172 (19.8 min)
+2          5,414 (17.9 min)      12,198 (14.7 min)
+3          177 (8.5 min)         6,174 (39.0 min)
+4          1, then 0             stopped at its start
+=========  ====================  ==========================
+
+The ECO's route peaked at 25.3 GB.
+
+It was stopped at the start of its fifth iteration (04:29), since neither
+it nor the stages and the sign-off after it could end within the session. The ECO therefore
+has no routed database, no GDS and no sign-off of its layout in this run.
+
+The likely cause is the placement of the new cells. Each was put at the mean of
+its connected pins and legalized with every start cell locked, so the
+1,993 copied cells filled the free sites around their mean, next to the
+AXI slave at the west edge, in a diamond
+(``doc/images/eco_area_r18.png``, drawn by ``eco/picture.tcl`` from the
+netlist stage's database before routing: added cells green, start cells
+in their layer colours, fill taken out). The box that holds the middle 90% of the added
+cells (x 5.5 to 21.9 um, y 54.5 to 73.2 um, 306.7 um2) holds 1,842 cells,
+1,643 of them new, at 73.1% cell area, against 47.9% for the whole routed
+design. Where the router's violations lie was not read: it writes its
+report only when it ends.
+
+Two changes follow, for the next ECO run:
+
+- Spread the new cells: cap the cell area in any region near 55%, by
+  placing each cone's cells over the free sites along the way from its
+  inputs to its endpoint, not at one mean.
+- Copy fewer cells: the patch rewrites the counter read paths and their
+  32-bit increments for the dropped event, where gating ``event_pending``
+  into the old read cone and the old increment would reuse most of
+  release 1.1's cells. The difference now reuses only cones whose
+  structure is identical.

@@ -153,3 +153,11 @@ written by ``signoff run --record``.
      - 0
      - 0 (drc passed)
      - 7,067.1
+   * - r18 release 1.1 rebuilt, then the release 1.2 ECO on its database (commits 289db78 to c9dd96c)
+     - release 1.1: GDS, sign-off; ECO: netlist stage, detailed route stopped after four iterations
+     - release 1.1: +48.5; ECO: +28.8 (placement estimate after repair)
+     - release 1.1: 0; ECO: not read
+     - release 1.1: +4.1 (FF); ECO: not read on the ECO's paths
+     - 0 (ECO, global route of the changed nets)
+     - release 1.1: 0 (drc passed); ECO: 6,174 router violations when stopped
+     - release 1.1: 7,067.1; ECO: not read

@@ -24,9 +24,11 @@ Release 1.2 makes the six event counters writable, as a functional ECO on
 release 1.1's routed database (see Release 1.2). It is run r18 and is
 **not signed off yet**. Its patched RTL and bench pass the function checks of
 `signoff/tfu_eco.toml`, and the ECO's netlist stage ran on release 1.1's
-final database with no start cell moved. The ECO's detailed route reroutes
-every net, so the `nets_rerouted` goal is missed, and the uninterrupted
-release run of `make signoff` has not been made (see Open).
+final database with no start cell moved. Its detailed route, which
+reroutes every net, was still converging (6,174 violations after four
+iterations, where release 1.1's route had 177) when it was stopped, so the ECO has no routed database, GDS or
+layout sign-off yet, and the release run of `make signoff` has not been
+made (see Release 1.2 and Open). Release 1.1 stays the signed-off design.
 
 Release 1.1 is run r17, built from the frozen RTL of commit 47a1276. Its
 `make signoff` ran once, uninterrupted, from a clean checkout of commit
@@ -237,6 +239,22 @@ slew limit in r06; the one at global route keeps 40% of slew.
   loads one (runs/r17).
 - Power and IR drop rest on the specified macro power and typical-only
   SRAM views, so they are estimates.
+- Release 1.2 is not signed off. Its ECO needs the new cells spread
+  (no region above about 55% cell area) and a smaller netlist difference
+  before its route can converge, then the ECO's layout sign-off, its
+  views, the ECO's wall time against a full rebuild (release 1.1 rebuilt
+  in 130 minutes in run r18), and the uninterrupted release run of
+  `make signoff` with `--record` and `--release` (runs/r18).
+- The ECO reroutes every net (the installed router loads no signal wire),
+  so the `nets_rerouted` goal of `signoff/tfu_eco.toml` cannot be met;
+  routing only the changed nets with the others held as special wires is
+  not built.
+- The ECO's repairs stop on held cells: repair_design on RSZ-3006 and hold
+  repair on RSZ-3009 after 21 delay cells (runs/r18). What they leave is
+  for the ECO's sign-off to judge; it has not run.
+- The ECO's repair times on placement estimates, which read 1,489 hold
+  misses on release 1.1's own paths that its extracted design does not
+  have, and setup 232 ps short on the new read paths before repair.
 
 ## Tools
 
@@ -261,8 +279,10 @@ checks of `signoff/tfu_eco.toml` on the patched copies, and the patched
 model's 17 tests). With an empty HOME on 8 threads it passed in a clean
 clone of commit 2a52d18 in 23 minutes, sharing the machine with the ECO's
 detailed route of run r18; the 57 pytest tests and the 12 patched bench
-runs passed. Release 1.1's commits 1790da0 and 310453f passed it in 17
-and 10 minutes, before the ECO checks were added.
+runs passed. The later commits change the ECO's layout stages, the
+pending list and documents; `make eco-bench` passed again on the last of
+them in the working tree. Release 1.1's commits 1790da0 and 310453f passed
+it in 17 and 10 minutes, before the ECO checks were added.
 
 ## Release 1.2
 
@@ -285,14 +305,30 @@ it off with the same locked limits, the patched RTL and bench, and a
 | Model tests | 17 of 17 |
 | Netlist difference | 242 changed endpoints; 1,993 cells copied, 400 release 1.1 nets reused |
 | ECO netlist stage | 2,056 cells added, 1,214 removed, 0 start cells moved; setup +28.8 ps on placement estimates after repair |
+| ECO detailed route | every net rerouted; stopped after four iterations with 6,174 violations (release 1.1's own route: 177), so no routed database, GDS or layout sign-off |
+| Release 1.1 rebuilt from the same commits | SIGNOFF PASS with `signoff/tfu.toml`, 29 checks, every figure equal to r17's; own checks passed |
 
 The ECO's detailed route could not route the changed nets alone: the
 installed router loads no signal wire of the database and routes every net
 with a guide again, and with the old wires left in it stopped on a pin
-without an access point of an unchanged register (runs/r18). The stage now
-takes every wire off and routes all nets again, so `nets_rerouted` counts
-every net; it is listed in `signoff/pending`, as is `record`, which holds no
-figures of release 1.2 until its release run.
+without an access point of an unchanged register. The stage now takes
+every wire off and routes all nets again, so `nets_rerouted` would count
+every net. That route converged far more slowly than release 1.1's
+(33,871, 13,172, 12,198 and 6,174 violations after its first four
+iterations, against 26,227, 6,067, 5,414 and 177). The likely cause,
+whose violations' places were not read, is that the legalizer packed the
+1,993 copied cells into the free sites next to the AXI slave: the box of the
+middle 90% of the added cells holds 73.1% cell area, against 47.9% for the
+design (runs/r18, and the picture below). It was stopped after its fourth
+iteration.
+
+![The area that the ECO changed, at the west edge beside the AXI slave, as legalized before routing: the added cells green, release 1.1's cells in their layer colours, fill taken out](doc/images/eco_area_r18.png)
+
+The picture is the netlist stage's database of run r18, drawn by
+`eco/picture.tcl` (which `make eco-picture` runs on the final database)
+and reduced to 64 colours. `signoff/pending` lists the ECO's
+`nets_rerouted` goal and its `record`, which holds no figures of release
+1.2 until its release run.
 
 ## Release 1.1
 
