@@ -759,32 +759,58 @@ The ECO
    ``build/eco/src`` and applies ``eco/patches/*.patch``.
 #. ``eco-synth`` synthesizes the patched RTL with release 1.1's synthesis
    settings (``build/eco/synth.v``, the sign-off's ``files.synth``).
-#. ``eco-patch`` (``eco/netlist_patch.py``) finds the netlist difference.
-   Both netlists are simulated with the same 4,096 random values on their
-   ports and register outputs, at every register input, clock-gate enable
-   and output port. Every such endpoint of the patched modules whose logic
-   cone is mapped differently is then proved equal or refuted by Yosys
+#. ``eco-patch`` (``eco/delta_patch.py``) builds the patch logic on release
+   1.1's netlist. ``eco/delta.v`` describes it in RTL terms, as functions of
+   release 1.1's register outputs, ports and the nets that already reach the
+   rewired pins (a counter register's old next value, a clock gate's old
+   enable, the old read data). It is mapped with release 1.1's synthesis
+   cells, and its outputs take over 192 counter register inputs, the 12
+   counter clock-gate enables, the 32 read-data register inputs, the write
+   response and the request register's input. The old next values and
+   enables each pass through one more gate, so their paths keep almost all
+   of their slack. One release 1.1 net changes its fanout: the request
+   register's inverted output no longer feeds the clear logic, which now
+   sees only requests for COUNTER_CLEAR. The stage applies the same edits to
+   release 1.1's synthesized netlist and compares the result with the
+   patched RTL's synthesis (``build/eco/synth.v``, the sign-off's
+   ``files.synth``): both are simulated with the same 4,096 random values on
+   their ports and register outputs at every register input, clock-gate
+   enable and output port, and every such endpoint of the patched modules
+   whose logic cone is mapped differently is proved equal by Yosys
    (``miter -equiv`` and ``sat``), one small file each, because random
-   values miss a change that needs many conditions at once. The changed
-   endpoints get the cones of the patched netlist, copied cell by cell down
-   to signals that release 1.1's netlist already has with the same
-   structure, and the difference is written as an edit list.
+   values miss a change that needs many conditions at once. Any difference
+   stops the stage. ``make eco-patch-faults`` runs it on three faulty copies
+   of ``eco/delta.v`` (``tests/cases/eco_delta_fault_*.patch``), each of
+   which must be refused, one of them only by the prover.
+   ``make eco-diff`` (``eco/netlist_patch.py``) lists the endpoints whose
+   function the patched RTL changes.
 #. ``eco-netlist`` (``eco/eco_netlist.tcl``) applies the edit list to the
-   database, sweeps the gates behind the rewired pins that drive nothing any
-   more, places each new cell at the mean of its connected pins and
-   legalizes it with every start cell locked, removes the wires of the
-   changed nets and routes them globally, and repairs slew, setup and hold
-   on placement parasitics. Every start cell is held but the rewired
-   registers and clock gates (which may change only in flavour), and every
-   start net but those that new cells load. It stops if any start cell
+   database. Each new cell goes to the mean of its nets' centres. A release
+   1.1 net whose new loads lie more than 15 um from its driver gets a buffer
+   beside the driver that takes them, so that release 1.1's own paths on it
+   do not slow down. The new cells are legalized with a free site on either
+   side and every start cell locked. The stage removes the wires of the
+   changed nets, routes them globally and repairs slew, setup and hold on
+   placement parasitics, with every start cell and start net held, so that
+   only new cells are sized and buffered. The rewired registers and clock
+   gates may change only in flavour. The stage stops if any start cell
    moved.
-#. ``eco-route`` (``eco/eco_route.tcl``) gives a global route to the
-   changed nets that have none, routes in detail, repairs antennas, fills
-   the rows again and connects the supplies of the new cells. The
-   installed detailed router loads no signal wire of the database and
-   routes every net with a guide again, so the stage takes the old wires
-   off and routes every net again from its guide (runs/r18). Routing only
-   the changed nets, with the others held as special wires, is open.
+#. ``eco-route`` routes the changed nets and nothing else. The installed
+   detailed router loads no regular wire of a net that it does not route,
+   so it would reroute every net (run r18). The stage therefore writes the
+   full DEF (``eco/eco_route_def.tcl``) and routes in a scratch session
+   from it (``eco/eco_route_nets.tcl``), in which every net that keeps its
+   wires is made special, with each segment, via and patch copied as a
+   fixed box. For the global route those nets are also typed as supplies,
+   because the global router counts no capacity for a special signal net.
+   The detailed route uses the flow's own settings and must end with no
+   violation. ``eco/route_splice.py`` splices the routed nets into the full
+   DEF, ``eco/eco_route_db.tcl`` builds the database from it, fills the rows
+   and connects the supplies, and the stage fails unless every held net's
+   DEF entry, every special net, pin, row, track and non-default rule, and
+   the object counts equal the input's. The held clock nets lose their
+   non-default spacing rule in the scratch session, so a new wire can pass a
+   clock wire at the normal spacing.
 #. ``eco-final`` runs release 1.1's own timing ECO stage (``flow/eco.tcl``
    and ``flow/eco_apply.tcl``: flavour swaps on the extracted wires), the
    flow's final report and GDS, and the final and typical reports.

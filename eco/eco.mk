@@ -6,12 +6,12 @@ ECO_RESULTS = $(WORK)/results/asap7/$(TOP)/eco
 ECO_REPORTS = $(WORK)/reports/asap7/$(TOP)/eco
 ECO_LOGS    = $(WORK)/logs/asap7/$(TOP)/eco
 ECO_START  ?= $(OUT)/final.odb
-# Threads of the ECO's detailed route, which reroutes every net
-ECO_ROUTE_THREADS = 14
+# Threads of the ECO's router, fixed so that its runs repeat exactly
+ECO_ROUTE_THREADS = 8
 ECO_RTL     = $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'),$(CURDIR)/$(file))
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)"
 
-.PHONY: eco-src eco-synth eco-patch eco-netlist eco-route eco-final eco-layout eco-signoff eco-own-checks eco-bench
+.PHONY: eco-src eco-synth eco-diff eco-patch eco-patch-faults eco-netlist eco-route eco-final eco-layout eco-signoff eco-own-checks eco-bench
 
 # Patched copy of the RTL, testbench, model and cases
 eco-src:
@@ -34,9 +34,32 @@ ECO_LIBERTY = $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
               $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 ECO_SCOPE   = axi_regs. counters.
 
-eco-patch: eco-synth
+ECO_MAP_LIBERTY = $(wildcard $(foreach family,AO INVBUF OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib*))
+
+eco-diff: eco-synth
+	mkdir -p $(ECO)/diff
 	python3 eco/netlist_patch.py $(OUT)/synth.v $(ECO)/synth.v --scope $(ECO_SCOPE) \
-	  --liberty $(filter-out %FAKE.lib,$(ECO_LIBERTY)) --patch $(ECO)/patch.txt --report $(ECO)/patch_report.txt
+	  --liberty $(filter-out %FAKE.lib,$(ECO_LIBERTY)) --patch $(ECO)/diff/copy.txt --report $(ECO)/diff/report.txt
+
+# Patch logic on release 1.1's nets, proved against the patched synthesis
+eco-patch: eco-synth
+	python3 eco/delta_patch.py $(OUT)/synth.v $(ECO)/synth.v --delta eco/delta.v --scope $(ECO_SCOPE) \
+	  --liberty $(filter-out %FAKE.lib,$(ECO_LIBERTY)) --map-liberty $(ECO_MAP_LIBERTY) \
+	  --dont-use $(foreach pattern,$(SYNTH_DONT_USE),'$(pattern)') --patch $(ECO)/patch.txt --report $(ECO)/patch_report.txt
+
+# Faulty copies of the patch logic, each of which the proof must refuse
+eco-patch-faults:
+	@for case in tests/cases/eco_delta_fault_*.patch; do \
+	  folder=$(ECO)/faults/$$(basename $$case .patch); rm -rf $$folder; mkdir -p $$folder/eco; \
+	  cp eco/delta.v $$folder/eco/ && patch -p1 -s -d $$folder < $$case || exit 1; \
+	  if python3 eco/delta_patch.py $(OUT)/synth.v $(ECO)/synth.v --delta $$folder/eco/delta.v --scope $(ECO_SCOPE) \
+	       --liberty $(filter-out %FAKE.lib,$(ECO_LIBERTY)) --map-liberty $(ECO_MAP_LIBERTY) \
+	       --dont-use $(foreach pattern,$(SYNTH_DONT_USE),'$(pattern)') --patch $$folder/patch.txt \
+	       --report $$folder/report.txt > $$folder/log.txt 2>&1; then \
+	    echo "eco-patch-faults: $$case passed the proof"; exit 1; \
+	  fi; \
+	  echo "eco-patch-faults: $$case refused: $$(tail -1 $$folder/log.txt | cut -c1-160)"; \
+	done
 
 # Edits, placement and repair of the new cells on the start database
 eco-netlist:
@@ -45,10 +68,39 @@ eco-netlist:
 	  TFU_ECO_START=$(ECO_START) TFU_ECO_PATCH=$(ECO)/patch.txt TFU_ECO_OUT=$(ECO_RESULTS)/eco_netlist.odb \
 	  TFU_ECO_ADDED=$(ECO)/added_cells.txt TFU_ECO_PLACED=$(ECO_RESULTS)/eco_placed.odb
 
-# Detailed route of the changed nets, antenna repair and fill
+# Route of the changed nets around the held wires, antenna repair and fill
+# The router runs in a scratch session from the full DEF, in which every net
+# that keeps its wires is special. Its DEF gives only the changed nets'
+# wiring, which is spliced into the full DEF. The database is written under
+# its final name only once every held net's wiring is found unchanged.
+ECO_ROUTE_FILES = TFU_ECO_CHANGED=$(ECO_RESULTS)/eco_route_changed.txt \
+                  TFU_ECO_RESTORE=$(ECO_RESULTS)/eco_route_restore.tcl \
+                  TFU_ECO_CENSUS_IN=$(ECO_REPORTS)/eco_route_census_in.txt \
+                  TFU_ECO_CENSUS_OUT=$(ECO_REPORTS)/eco_route_census_out.txt \
+                  TFU_DEF_FULL=$(ECO_RESULTS)/eco_route_full.def \
+                  TFU_DEF_ROUTED=$(ECO_RESULTS)/eco_route_routed.def \
+                  TFU_DEF_SPLICED=$(ECO_RESULTS)/eco_route_spliced.def \
+                  TFU_DEF_OUT=$(ECO_RESULTS)/eco_route_out.def
+ECO_ROUTE_ORFS  = $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_FILES)
+
 eco-route:
-	$(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  TFU_ODB_IN=$(ECO_RESULTS)/eco_netlist.odb TFU_ODB_OUT=$(ECO_RESULTS)/5_route.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_route_unchecked.odb
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route_def.tcl RUN_LOG_NAME_STEM=eco_route_def \
+	  TFU_ODB_IN=$(ECO_RESULTS)/eco_netlist.odb
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route_nets.tcl RUN_LOG_NAME_STEM=eco_route_nets || { \
+	  python3 eco/route_splice.py log --log $(ECO_LOGS)/eco_route_nets.log --report $(ECO_REPORTS)/eco_route_nets.txt; exit 1; }
+	python3 eco/route_splice.py splice --full $(ECO_RESULTS)/eco_route_full.def \
+	  --routed $(ECO_RESULTS)/eco_route_routed.def --nets $(ECO_RESULTS)/eco_route_changed.txt \
+	  --output $(ECO_RESULTS)/eco_route_spliced.def
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route_db.tcl RUN_LOG_NAME_STEM=eco_route_db \
+	  TFU_ODB_OUT=$(ECO_RESULTS)/eco_route_unchecked.odb
+	python3 eco/route_splice.py check --full $(ECO_RESULTS)/eco_route_full.def \
+	  --routed $(ECO_RESULTS)/eco_route_routed.def --output $(ECO_RESULTS)/eco_route_out.def \
+	  --nets $(ECO_RESULTS)/eco_route_changed.txt --census-in $(ECO_REPORTS)/eco_route_census_in.txt \
+	  --census-out $(ECO_REPORTS)/eco_route_census_out.txt --log $(ECO_LOGS)/eco_route_nets.log \
+	  --report $(ECO_REPORTS)/eco_route_nets.txt
+	mv $(ECO_RESULTS)/eco_route_unchecked.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # Repair on the extracted wires by the frozen flow's swaps, final report, GDS
@@ -82,7 +134,7 @@ eco-signoff: eco-layout
 	signoff run signoff/tfu_eco.toml
 	$(MAKE) --no-print-directory eco-own-checks
 
-eco-own-checks:
+eco-own-checks: eco-patch-faults
 	python3 scripts/check_floorplan.py $(ECO)/final.odb
 	python3 scripts/check_vt_share.py $(ECO)/final.odb
 	TFU_DESIGN=$(ECO)/final.odb openroad -exit -no_splash scripts/check_clock_tree.tcl

@@ -90,10 +90,11 @@ proc signal {words} {
     port {
       return [port_net $name]
     }
-    pin {
+    pin -
+    pinnet {
       set net [[[find_inst $name] findITerm $pin] getNet]
       if {$net eq "NULL"} {
-        error "eco_netlist: $name/$pin drives no net"
+        error "eco_netlist: $name/$pin has no net"
       }
       return $net
     }
@@ -132,6 +133,27 @@ while {[gets $edits line] >= 0} {
       } else {
         $iterm connect [signal [lrange $words 3 end]]
       }
+    }
+    move {
+      # Hand every load of a driver's net except the kept pins to a new net
+      set source [signal [list pin [lindex $words 1] [lindex $words 2]]]
+      set target [signal [list new [lindex $words 3]]]
+      set kept {}
+      foreach {name pin} [lrange $words 4 end] {
+        set iterm [[find_inst $name] findITerm $pin]
+        if {[$iterm getNet] ne $source} {
+          error "eco_netlist: kept pin $name/$pin is not on [$source getName]"
+        }
+        lappend kept $iterm
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $kept $iterm] < 0} {
+          $iterm disconnect
+          $iterm connect $target
+          puts "eco_netlist: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$source getName]"
+        }
+      }
+      lappend detached [$source getName]
     }
     endpoint {
       set iterm [[find_inst [lindex $words 1]] findITerm [lindex $words 2]]
@@ -211,9 +233,10 @@ while {[llength $queue] > 0} {
 }
 puts "eco_netlist: [llength $removed] cells removed behind the rewired pins"
 
-# Place each new cell at the mean of its connected pins
-# Cells that meet only other new cells take their neighbours' places in
-# later rounds.
+# Place each new cell at the mean of its nets' centres
+# Each net counts once, so that a wide net such as a load strobe does not
+# pull every cell on it to one spot. Cells that meet only other new cells
+# take their neighbours' places in later rounds.
 proc pin_center {iterm} {
   set inst [$iterm getInst]
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -222,16 +245,20 @@ proc pin_center {iterm} {
   return [$inst getLocation]
 }
 set placed [dict create]
+
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $added {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set nets 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
+      set net_x 0
+      set net_y 0
+      set count 0
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} {
@@ -240,21 +267,26 @@ for {set round 0} {$round < 8} {incr round} {
         if {[dict exists $placed [$other_inst getName]] || [lsearch -exact $added $other_inst] < 0} {
           set location [pin_center $other]
           if {$location ne ""} {
-            incr sum_x [lindex $location 0]
-            incr sum_y [lindex $location 1]
+            incr net_x [lindex $location 0]
+            incr net_y [lindex $location 1]
             incr count
           }
         }
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        incr sum_x [$box xMin]
-        incr sum_y [$box yMin]
+        incr net_x [$box xMin]
+        incr net_y [$box yMin]
         incr count
       }
+      if {$count > 0} {
+        set sum_x [expr {$sum_x + double($net_x) / $count}]
+        set sum_y [expr {$sum_y + double($net_y) / $count}]
+        incr nets
+      }
     }
-    if {$count > 0} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    if {$nets > 0} {
+      $inst setLocation [expr {int($sum_x / $nets)}] [expr {int($sum_y / $nets)}]
       $inst setPlacementStatus PLACED
       dict set placed [$inst getName] 1
     }
@@ -263,6 +295,58 @@ for {set round 0} {$round < 8} {incr round} {
 if {[dict size $placed] != [llength $added]} {
   error "eco_netlist: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
 }
+
+# Isolate release 1.1 nets from distant new loads
+# Those nets stay held in the repair below, so a long wire to a new cell
+# would slow release 1.1's own paths on them. A buffer beside the driver
+# takes the new loads that lie more than 15 um away.
+set reach [expr {15 * [$block getDbUnitsPerMicron]}]
+set isolated 0
+set new_loads [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $start_nets [$net getName]]} {
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+foreach name [dict keys $new_loads] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getLocation]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set far {}
+  foreach iterm [dict get $new_loads $name] {
+    set location [[$iterm getInst] getLocation]
+    if {abs([lindex $location 0] - [lindex $driver 0]) + abs([lindex $location 1] - [lindex $driver 1]) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_input_$isolated]
+  set output [odb::dbNet_create $block eco_input_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [lindex $driver 0] [lindex $driver 1]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  incr isolated
+}
+puts "eco_netlist: $isolated release 1.1 nets isolated from distant new loads"
 
 # Lock the start cells, so that only new cells are legalized
 set saved_status [dict create]
@@ -283,6 +367,10 @@ proc unlock_start {} {
     [$block findInst $name] setPlacementStatus [dict get $saved_status $name]
   }
 }
+# Keep a free site beside each new cell
+# Release 1.2's first ECO run packed its new cells at 73% of the local area,
+# and the detailed router did not converge there.
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
 lock_start
 detailed_placement
 unlock_start
@@ -339,18 +427,16 @@ puts "eco_netlist: [dict size $reroute] nets unrouted for the changed logic"
 write_db $::env(TFU_ECO_PLACED)
 
 # Repair the new logic
-# The start cells keep their sizes and places, and the start nets that the
-# patch does not touch keep their wires, so only new cells are sized, and
-# buffers and delay cells go only on changed nets. Release 1.1's own paths
+# Every start cell and start net is held, so that only new cells are sized
+# and buffers and delay cells go only on new nets. Release 1.1's own paths
 # would otherwise be buffered too wherever the estimate reads them within
-# the margins. The start nets that new cells also load are left free,
-# because setup repair stops (ODB-0372) when it swaps a new cell's pins on a
-# held net; a buffer on such a net that also loads a held cell stops
-# repair_design instead (RSZ-3006, logged below).
-# The rewired registers and clock gates are not held, so that hold repair
-# can put delay cells ahead of their rewired inputs; their masters have no
-# other size that the flow may use, so they can change only in flavour,
-# which keeps their footprint.
+# the margins. A start net that new cells load is held as well, because a
+# buffer on it would have to pass held loads (RSZ-3006, RSZ-3009), and pin
+# swaps and gate cloning are left out, since they stop on a new cell with a
+# held input net (ODB-0372). The rewired registers and clock gates are not
+# held, so that they can change flavour, which keeps their footprint.
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -362,7 +448,7 @@ foreach inst [$block getInsts] {
 set held_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $start_nets $name] && ![dict exists $reroute $name] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+  if {[dict exists $start_nets $name] && ![$net isSpecial] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $name
   }
@@ -380,15 +466,9 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 if {[info exists ::env(TFU_ECO_STOP)]} {
   exit
 }
-# A repair that cannot buffer a net because one of its loads is a held
-# start cell stops with RSZ-3006 (on the clear_seen register's output in
-# run r18). Each repair is therefore run on its own, and a stop is logged and
-# left to the sign-off's electrical and slack checks.
-foreach step {{repair_design_helper} {repair_timing_helper -setup} {repair_timing_helper -hold}} {
-  if {[catch {{*}$step} message]} {
-    puts "eco_netlist: $step stopped: $message"
-  }
-}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 set changed [dict keys $reroute]
 foreach net [$block getNets] {
   if {![dict exists $start_nets [$net getName]] && ![$net isSpecial]} {
