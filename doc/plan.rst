@@ -804,7 +804,10 @@ The ECO
    fixed box. For the global route those nets are also typed as supplies,
    because the global router counts no capacity for a special signal net.
    The detailed route uses the flow's own settings and must end with no
-   violation. ``eco/route_splice.py`` splices the routed nets into the full
+   violation. A new cell stands in a site that was fill in release 1.1,
+   under held M2 wires, so the nets whose M1 or M2 wires or vias pass over
+   a new cell lose their wires and are routed too; without that the route
+   stalled near 300 violations on pins that it could not reach (run r19). ``eco/route_splice.py`` splices the routed nets into the full
    DEF, ``eco/eco_route_db.tcl`` builds the database from it, fills the rows
    and connects the supplies, and the stage fails unless every held net's
    DEF entry, every special net, pin, row, track and non-default rule, and

@@ -74,6 +74,7 @@ eco-netlist:
 # wiring, which is spliced into the full DEF. The database is written under
 # its final name only once every held net's wiring is found unchanged.
 ECO_ROUTE_FILES = TFU_ECO_CHANGED=$(ECO_RESULTS)/eco_route_changed.txt \
+                  TFU_ECO_FREED=$(ECO_REPORTS)/eco_route_freed.txt TFU_ECO_ADDED=$(ECO)/added_cells.txt \
                   TFU_ECO_RESTORE=$(ECO_RESULTS)/eco_route_restore.tcl \
                   TFU_ECO_CENSUS_IN=$(ECO_REPORTS)/eco_route_census_in.txt \
                   TFU_ECO_CENSUS_OUT=$(ECO_REPORTS)/eco_route_census_out.txt \
