@@ -80,8 +80,13 @@ same files and names as the table above. Every start cell, port shape and
 clock-tree cell of release 1.1 stays where it was, so the LEF, the pin file
 and the floorplan are the same, and a top level built on release 1.1's
 abstract takes release 1.2's in its place. The netlist, SPEF, timing models
-and GDS change. Release 1.2 is not signed off yet, and its views have not
-been built (see the README, Release 1.2).
+and GDS change. In run r19 the views were built from the ECO's database
+and ``make eco-check-views`` passed. The ECO took about 46 minutes of stage
+time from release 1.1's final database to its GDS (synthesis 3.5, patch
+0.5, netlist stage 2.7, route 25.6, final stages 13.8), against 130
+minutes for a full rebuild, so a functional fix of this size reaches you in
+under an hour after the patch is proved. Release 1.2 is not recorded as a
+release yet (see the README, Release 1.2).
 
 Pins and abutment
 =================

@@ -161,3 +161,11 @@ written by ``signoff run --record``.
      - 0 (ECO, global route of the changed nets)
      - release 1.1: 0 (drc passed); ECO: 6,174 router violations when stopped
      - release 1.1: 7,067.1; ECO: not read
+   * - r19 release 1.2 ECO on release 1.1's database of r18 (commits 784370a to 54eff6c)
+     - ECO: patch, netlist stage, route of the changed nets, final stages, GDS, views, ``signoff/tfu_eco.toml``
+     - +9.1 (SS)
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,153.1

@@ -21,14 +21,12 @@ routed view of the same database is `doc/images/tfu_routed.png`
 ## Status
 
 Release 1.2 makes the six event counters writable, as a functional ECO on
-release 1.1's routed database (see Release 1.2). It is run r18 and is
-**not signed off yet**. Its patched RTL and bench pass the function checks of
-`signoff/tfu_eco.toml`, and the ECO's netlist stage ran on release 1.1's
-final database with no start cell moved. Its detailed route, which
-reroutes every net, was still converging (6,174 violations after four
-iterations, where release 1.1's route had 177) when it was stopped, so the ECO has no routed database, GDS or
-layout sign-off yet, and the release run of `make signoff` has not been
-made (see Release 1.2 and Open). Release 1.1 stays the signed-off design.
+release 1.1's routed database (see Release 1.2). In run r19 the ECO added
+826 cells, moved none, rerouted 1,788 nets and met every check of
+`signoff/tfu_eco.toml` but `record`, which stays pending until its release
+run; that run (one uninterrupted `make signoff`, then `--record` and
+`--release`) has not been made, so release 1.2 is **not signed off yet**.
+Release 1.1 stays the signed-off design.
 
 Release 1.1 is run r17, built from the frozen RTL of commit 47a1276. Its
 `make signoff` ran once, uninterrupted, from a clean checkout of commit
@@ -239,22 +237,15 @@ slew limit in r06; the one at global route keeps 40% of slew.
   loads one (runs/r17).
 - Power and IR drop rest on the specified macro power and typical-only
   SRAM views, so they are estimates.
-- Release 1.2 is not signed off. Its ECO needs the new cells spread
-  (no region above about 55% cell area) and a smaller netlist difference
-  before its route can converge, then the ECO's layout sign-off, its
-  views, the ECO's wall time against a full rebuild (release 1.1 rebuilt
-  in 130 minutes in run r18), and the uninterrupted release run of
-  `make signoff` with `--record` and `--release` (runs/r18).
-- The ECO reroutes every net (the installed router loads no signal wire),
-  so the `nets_rerouted` goal of `signoff/tfu_eco.toml` cannot be met;
-  routing only the changed nets with the others held as special wires is
-  not built.
-- The ECO's repairs stop on held cells: repair_design on RSZ-3006 and hold
-  repair on RSZ-3009 after 21 delay cells (runs/r18). What they leave is
-  for the ECO's sign-off to judge; it has not run.
-- The ECO's repair times on placement estimates, which read 1,489 hold
-  misses on release 1.1's own paths that its extracted design does not
-  have, and setup 232 ps short on the new read paths before repair.
+- Release 1.2 is not signed off: its release run of `make signoff` from a
+  clean checkout, with `--record` and `--release`, has not been made. Run
+  r19 built the ECO stage by stage on run r18's release 1.1 database, and
+  the ECO's wall time (about 46 minutes) is a sum of stage times.
+- The ECO's setup margin at SS is 9.1 ps (release 1.1: 48.5 ps), on
+  release 1.1's FLAG_PIXELS read path, which passes one more gate.
+- The ECO's route holds release 1.1's clock nets as special nets, which
+  drops their non-default spacing against new wires; 23 clock leaf nets
+  were rerouted, and core_clk skew rose from 52.5 to 53.3 ps at SS.
 
 ## Tools
 
@@ -298,37 +289,29 @@ are described in the plan, Release 1.2, and `signoff/tfu_eco.toml` signs
 it off with the same locked limits, the patched RTL and bench, and a
 `[frozen]` table against release 1.1's final database.
 
-| Check, run r18 | Result |
+| Check, run r19 (r18 for the bench rows) | Result |
 |---|---|
 | Patched bench | 12 of 12 runs (each release 1.1 case followed by `counter_wrap`, `counter_meet` or `counter_reset`); on release 1.1's RTL the three runs with new cases fail |
 | Coverage, mutants, fault | 323 of 323 lines, 164 of 164 branches; 28 of 30 mutants (93.3%), 20 of 20 in control; the stuck FLAG_PIXELS bit is caught by `counter_wrap` |
-| Model tests | 17 of 17 |
-| Netlist difference | 242 changed endpoints; 1,993 cells copied, 400 release 1.1 nets reused |
-| ECO netlist stage | 2,056 cells added, 1,214 removed, 0 start cells moved; setup +28.8 ps on placement estimates after repair |
-| ECO detailed route | every net rerouted; stopped after four iterations with 6,174 violations (release 1.1's own route: 177), so no routed database, GDS or layout sign-off |
-| Release 1.1 rebuilt from the same commits | SIGNOFF PASS with `signoff/tfu.toml`, 29 checks, every figure equal to r17's; own checks passed |
+| Patch logic (`eco/delta.v`) | 747 cells; 0 of 16,985 endpoints differ from the patched synthesis in random simulation, 420 proved equal; three faulty copies refused |
+| ECO netlist stage | 826 cells added, 0 removed, 0 start cells moved |
+| ECO route | 1,800 nets (1,345 changed, 455 freed over new cells), 0 violations after 9 iterations; 49,376 held nets unchanged |
+| `signoff/tfu_eco.toml` | 29 checks passed; `goals` failed only on the stale `nets_rerouted` pending row (removed since); `record` pending |
+| Setup / hold | +9.1 ps SS / +2.5 ps FF (release 1.1: +48.5 / +4.1) |
+| Power, IR drop | 45.330 mW (limit 46.0), 1.92% |
+| Goals | cells_added 826 (max 2,600), cells_removed 0 (1,650), cells_moved 0 (0), nets_rerouted 1,788 (4,000) |
+| Own checks, views | floorplan, SLVT 0.22%, clock tree, scan shift (16 chains), four-state: pass; `make eco-check-views`: pass |
 
-The ECO's detailed route could not route the changed nets alone: the
-installed router loads no signal wire of the database and routes every net
-with a guide again, and with the old wires left in it stopped on a pin
-without an access point of an unchanged register. The stage now takes
-every wire off and routes all nets again, so `nets_rerouted` would count
-every net. That route converged far more slowly than release 1.1's
-(33,871, 13,172, 12,198 and 6,174 violations after its first four
-iterations, against 26,227, 6,067, 5,414 and 177). The likely cause,
-whose violations' places were not read, is that the legalizer packed the
-1,993 copied cells into the free sites next to the AXI slave: the box of the
-middle 90% of the added cells holds 73.1% cell area, against 47.9% for the
-design (runs/r18, and the picture below). It was stopped after its fourth
-iteration.
+The patch logic is written on release 1.1's nets rather than copied from
+the patched synthesis, and the route runs in a scratch session in which
+every unchanged net is special, so the router cannot move it (the plan,
+Release 1.2, and `runs/r19_release_1_2_eco.rst`). Run r18's copy of 1,993
+cells did not route (runs/r18).
 
-![The area that the ECO changed, at the west edge beside the AXI slave, as legalized before routing: the added cells green, release 1.1's cells in their layer colours, fill taken out](doc/images/eco_area_r18.png)
+![The area that the ECO changed, beside the AXI slave at the west edge: the added cells green, release 1.1's cells in their layer colours, fill taken out](doc/images/eco_area_r19.png)
 
-The picture is the netlist stage's database of run r18, drawn by
-`eco/picture.tcl` (which `make eco-picture` runs on the final database)
-and reduced to 64 colours. `signoff/pending` lists the ECO's
-`nets_rerouted` goal and its `record`, which holds no figures of release
-1.2 until its release run.
+The picture is the final database of run r19, drawn by `make eco-picture`
+and reduced to 64 colours. `signoff/pending` lists the ECO's `record`.
 
 ## Release 1.1
 
@@ -375,7 +358,7 @@ sign-off ran on 47 of the die's 231 windows, as the command chooses.
 | `make power-breakdown` | the sign-off power of the final database summed by cell kind and by RTL unit (`build/tfu/reports/power_breakdown.txt`), after `signoff run` |
 | `make views`, `make check-views` | the hand-off views in `build/tfu/views` from the final database, and their comparison with the pin file and the RTL top (see the Integration notes) |
 | `make eco-src`, `make eco-bench` | the patched copies of release 1.2 in `build/eco/src`, and the function checks of `signoff/tfu_eco.toml` (lock, design, bench) with the patched model's tests |
-| `make eco-synth`, `eco-patch`, `eco-netlist`, `eco-route`, `eco-final` | the ECO's stages: patched synthesis (`build/eco/synth.v`), netlist difference and edit list (`build/eco/patch.txt`, `patch_report.txt`), edits, placement and repair on release 1.1's final database, routing and fill, timing swaps, final report and GDS (`build/eco/final.odb`, `final.gds`) |
+| `make eco-synth`, `eco-patch`, `eco-netlist`, `eco-route`, `eco-final` | the ECO's stages: patched synthesis (`build/eco/synth.v`), patch logic proved against it and its edit list (`build/eco/patch.txt`, `patch_report.txt`; `eco-patch-faults` runs the faulty copies, `eco-diff` lists the changed endpoints), edits, placement and repair on release 1.1's final database, routing of the changed nets around the held ones, and fill, timing swaps, final report and GDS (`build/eco/final.odb`, `final.gds`) |
 | `make eco-layout`, `make eco-signoff` | every ECO stage from release 1.1's final database, timed (`build/eco/wall_time.txt`), and then `signoff run signoff/tfu_eco.toml` and the own checks on the ECO's database; `make signoff` runs both after release 1.1's |
 | `make views OUT=build/eco`, `make eco-check-views`, `make eco-picture` | the hand-off views of the ECO's database in `build/eco/views` and their comparison, and a picture of the area that the ECO changed (`build/eco/eco_area.png`) |
 
@@ -396,6 +379,6 @@ changed settings, so after changing one, clean its stage first
 | `flow/` | ORFS configuration and the project's floorplan, pin, macro, grid, scan, clock-tree, ECO and view scripts |
 | `scripts/` | own checks: floorplan targets, utilization, SLVT share, clock-tree match, scan shift and four-state simulations, view comparison; reports: hold cells by class, pin spans and supply straps, power by cell kind and unit |
 | `signoff/` | the sign-off configurations (`tfu.toml`, release 1.2's `tfu_eco.toml`), the locked limits and the pending list |
-| `eco/` | release 1.2: the RTL and bench patches, the patched design file, the netlist difference (`netlist_patch.py`), the ECO's stages and their make targets |
+| `eco/` | release 1.2: the RTL and bench patches, the patched design file, the patch logic (`delta.v`, `delta_patch.py`), the netlist difference (`netlist_patch.py`), the ECO's stages and their make targets |
 | `doc/` | the plan, the interface specification, the design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
