@@ -79,8 +79,10 @@ Sign-off
 and wrote the GDS. ``signoff run signoff/tfu_eco.toml`` gave SIGNOFF FAIL
 with 29 checks passed, ``goals`` failed only on the pending row of
 ``nets_rerouted``, which nothing failed under any more, and ``record`` open.
-The row was removed (54eff6c); the configuration was not run again after
-that. ``record`` stays pending until the release run.
+The row was removed (54eff6c). A run of ``--only frozen,goals`` after
+that passed the four ECO goals with no word on the pending list; its other
+goals had no figures in a partial run. The whole configuration was not run
+again. ``record`` stays pending until the release run.
 
 ==============================  ============  ===============
 Figure                          Release 1.1   Release 1.2 ECO

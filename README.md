@@ -268,12 +268,9 @@ netlist, `signoff --early` on the placed database, the project's pytest
 tests, and release 1.2's `make eco-bench` (the lock, design and bench
 checks of `signoff/tfu_eco.toml` on the patched copies, and the patched
 model's 17 tests). With an empty HOME on 8 threads it passed in a clean
-clone of commit 2a52d18 in 23 minutes, sharing the machine with the ECO's
-detailed route of run r18; the 57 pytest tests and the 12 patched bench
-runs passed. The later commits change the ECO's layout stages, the
-pending list and documents; `make eco-bench` passed again on the last of
-them in the working tree. Release 1.1's commits 1790da0 and 310453f passed
-it in 17 and 10 minutes, before the ECO checks were added.
+clone of commit 54eff6c in 19 minutes; the later commits change only
+documents. Release 1.1's commits 1790da0 and 310453f passed it in 17 and 10
+minutes, before the ECO checks were added.
 
 ## Release 1.2
 
