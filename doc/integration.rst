@@ -80,13 +80,16 @@ same files and names as the table above. Every start cell, port shape and
 clock-tree cell of release 1.1 stays where it was, so the LEF, the pin file
 and the floorplan are the same, and a top level built on release 1.1's
 abstract takes release 1.2's in its place. The netlist, SPEF, timing models
-and GDS change. In run r19 the views were built from the ECO's database
-and ``make eco-check-views`` passed. The ECO took about 46 minutes of stage
-time from release 1.1's final database to its GDS (synthesis 3.5, patch
-0.5, netlist stage 2.7, route 25.6, final stages 13.8), against 130
-minutes for a full rebuild, so a functional fix of this size reaches you in
-under an hour after the patch is proved. Release 1.2 is not recorded as a
-release yet (see the README, Release 1.2).
+and GDS change. In run r20, release 1.2's release run, ``make eco-views``
+built the views from the ECO's database, one timing model a session, and
+``make eco-check-views`` passed 25 of 25 checks. The ECO took 23.4 minutes
+from release 1.1's final database to its GDS (``make eco-layout``: patched
+synthesis 1.5, patch logic 0.3, netlist stage 1.8, route 13.3, final stages
+6.5), against 64.9 minutes for the rebuild of release 1.1 to its GDS in the
+same run, so a functional fix of this size reaches you in well under an
+hour after the patch is proved. ``signoff run signoff/tfu_eco.toml
+--release`` gave SIGNOFF PASS on run r20's database (see the
+README, Release 1.2).
 
 Pins and abutment
 =================

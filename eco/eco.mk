@@ -161,3 +161,11 @@ eco-picture:
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_eco \
 	  TFU_ODB=$(ECO)/final.odb TFU_ECO_ADDED=$(ECO)/added_cells.txt TFU_PICTURE=$(ECO)/eco_area.png
 	convert $(ECO)/eco_area.png -colors 64 PNG8:$(ECO)/eco_area.png
+
+# The sign-off power of the ECO's database by cell kind and unit, after signoff run signoff/tfu_eco.toml
+.PHONY: eco-power-breakdown
+eco-power-breakdown:
+	mkdir -p $(ECO)/reports
+	rm -f $(ECO)/reports/power_breakdown.txt
+	python3 scripts/power_breakdown.py $(BUILD_DIR)/signoff/tfu_eco/power/instances.tsv $(ECO)/final.odb \
+	  --config signoff/tfu_eco.toml --output $(ECO)/reports/power_breakdown.txt

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow. Times are at SS in func unless the record
 says otherwise, and the routed rows give the sign-off figures. The record of
-each run is in this folder. ``signoff.csv`` holds the figures of record r17,
+each run is in this folder. ``signoff.csv`` holds the figures of record r17
+for ``tfu`` (release 1.1) and of record r20 for ``tfu_eco`` (release 1.2),
 written by ``signoff run --record``.
 
 .. list-table::
@@ -163,6 +164,14 @@ written by ``signoff run --record``.
      - release 1.1: 7,067.1; ECO: not read
    * - r19 release 1.2 ECO on release 1.1's database of r18 (commits 784370a to 54eff6c)
      - ECO: patch, netlist stage, route of the changed nets, final stages, GDS, views, ``signoff/tfu_eco.toml``
+     - +9.1 (SS)
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 (drc passed)
+     - 7,153.1
+   * - r20 release 1.2 release run, ``make signoff`` from a clean clone of 4361086, then ``--record`` and ``--release``
+     - release 1.1 rebuilt to GDS and signed off; ECO to GDS; ``signoff/tfu_eco.toml``, views
      - +9.1 (SS)
      - 0
      - +2.5 (FF)

@@ -38,7 +38,7 @@ MASTER_KINDS = [
     ("flops", re.compile(r"^(SDF|DFF)")),
 ]
 
-# Kinds by the names that the flow gives its cells
+# Kinds by the names that the flow and the ECO stage (eco_N, eco_input_N) give their cells
 NAME_KINDS = [
     ("clock tree buffers", re.compile(r"^clkbuf_")),
     ("clock dummy loads", re.compile(r"^clkload\d+$")),
@@ -47,6 +47,7 @@ NAME_KINDS = [
     ("repair buffers", re.compile(r"^(place|wire|load_slew|rebuffer|split|clone)\d+$")),
     ("hold cells", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^((input|output)\d+|scan_(in|out)_buffer_\d+)$")),
+    ("ECO cells", re.compile(r"^eco_(input_)?\d+$")),
 ]
 
 # Synthesis names (_123_) and names from the RTL hierarchy or its registers
@@ -54,11 +55,12 @@ LOGIC_NAME = re.compile(r"^_|\.|\$")
 SEQUENTIAL_MASTER = re.compile(r"^(DHL|DLL|SDF|DFF|ICG)")
 
 KINDS = ["flops", "clock gates", "clock tree buffers", "clock dummy loads", "clock delay cells", "repair buffers",
-         "hold cells", "port buffers", "macros", "synthesis logic", "physical cells"]
+         "hold cells", "port buffers", "ECO cells", "macros", "synthesis logic", "physical cells"]
 CLOCK_KINDS = ["clock tree buffers", "clock dummy loads", "clock delay cells", "clock gates"]
 NAMED_KINDS = {"flops", "clock gates", "macros", "synthesis logic"}
 MATRIX_KINDS = [("flops", "flops"), ("clock gates", "gates"), ("clock network", "clock"), ("synthesis logic", "logic"),
-                ("repair buffers", "repair"), ("hold cells", "hold"), ("port buffers", "ports"), ("macros", "macros")]
+                ("repair buffers", "repair"), ("hold cells", "hold"), ("port buffers", "ports"), ("ECO cells", "eco"),
+                ("macros", "macros")]
 
 
 class Fail(Exception):

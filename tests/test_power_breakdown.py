@@ -104,3 +104,29 @@ def test_missing_table_fails():
     result = run_breakdown("absent.tsv")
     assert result.returncode == 1
     assert "absent.tsv does not exist" in result.stdout
+
+
+def renamed_copies(tmp_path, old, new):
+    """The small block's table and DEF with one instance renamed."""
+    for name in ["small_block.tsv", "small_block.def"]:
+        text = (CASES / name).read_text()
+        assert old in text
+        (tmp_path / name).write_text(text.replace(old, new))
+    return tmp_path / "small_block.tsv", tmp_path / "small_block.def"
+
+
+def test_eco_cells_are_a_kind_of_their_own(tmp_path):
+    table, design = renamed_copies(tmp_path, "_101_", "eco_101")
+    result = run_breakdown(table, design)
+    assert result.returncode == 0
+    kinds = rows(result.stdout, ["ECO cells", "synthesis logic", "total"])
+    assert kinds["ECO cells"][0] == "1"
+    assert kinds["synthesis logic"][0] == "1"
+    assert kinds["total"][:2] == ["17", "1.018"]
+
+
+def test_eco_name_outside_the_pattern_fails(tmp_path):
+    table, design = renamed_copies(tmp_path, "_101_", "eco_spare")
+    result = run_breakdown(table, design)
+    assert result.returncode == 1
+    assert "1 instance cannot be classified: eco_spare" in result.stdout

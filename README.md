@@ -21,12 +21,21 @@ routed view of the same database is `doc/images/tfu_routed.png`
 ## Status
 
 Release 1.2 makes the six event counters writable, as a functional ECO on
-release 1.1's routed database (see Release 1.2). In run r19 the ECO added
-826 cells, moved none, rerouted 1,788 nets and met every check of
-`signoff/tfu_eco.toml` but `record`, which stays pending until its release
-run; that run (one uninterrupted `make signoff`, then `--record` and
-`--release`) has not been made, so release 1.2 is **not signed off yet**.
-Release 1.1 stays the signed-off design.
+release 1.1's routed database (see Release 1.2). It is run r20: one
+uninterrupted `make signoff` from a clean clone of commit 4361086 in an
+empty build folder on 8 threads, which rebuilt release 1.1 (SIGNOFF PASS,
+29 checks, every figure equal to r17's), ran the ECO from release 1.1's
+final database to its GDS in 23.4 minutes, and signed it off with
+`signoff/tfu_eco.toml`: SIGNOFF OPEN, 30 checks passed and only `record`
+open on its pending row, since `runs/signoff.csv` had no figures for the
+ECO. `signoff run signoff/tfu_eco.toml --record` wrote them. With that
+record and an empty `signoff/pending` in the clone (both committed as
+they were), `signoff run signoff/tfu_eco.toml --release` on the same
+database gave SIGNOFF PASS with 31 checks passed, `lock` and `record`
+among them. Every own check passed on both databases, and the
+hand-off views of the ECO's database passed `make eco-check-views`.
+Release 1.2 is **signed off** on run r20. The core_clk skew target of the
+plan stays missed, as in release 1.1 (see Open).
 
 Release 1.1 is run r17, built from the frozen RTL of commit 47a1276. Its
 `make signoff` ran once, uninterrupted, from a clean checkout of commit
@@ -52,36 +61,36 @@ Release 1.0 (run r11, commit 669bd27) stays buildable from its commit, and
 its figures stand in the last column. Run r12 repeated it from a clean
 checkout of commit 08e7f65 with the same figures to the last digit.
 
-| Target | Specification | Release 1.1, r17 | Release 1.0, r11 |
-|---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs on RTL, 24 of 24 gate-level runs | the same |
-| Throughput, 32-bit formats | 1,000 quads per kilocycle | 1,000, also on the final netlist | 1,000 |
-| Throughput, RGBA16 FP16 | 500 quads per kilocycle | 500, also on the final netlist | 500 |
-| Latency | at most 12 cycles | 9 | 9 |
-| Coverage | 90% of lines and branches | 100% of 318 lines, 100% of 160 branches | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | the same |
-| Power at TT, workload | at most 46.0 mW (release 1.1), about 30 mW (plan estimate) | **45.3 mW**, of which 11.0 mW specified macro power | 52.7 mW |
-| Clock network power at TT | at most 4.65 mW, half of release 1.0's | **4.41 mW** (634 cells) | 9.31 mW (1,963 cells) |
-| Setup, func | no negative slack | +48.5 ps at SS, +140.5 ps at TT, +181.6 ps at FF | +34.5 / +118.9 / +161.1 ps |
-| Setup, shift | no negative slack | +4,252.1 ps at SS | +4,229.0 ps at SS |
-| Hold, both modes | no negative slack | +4.1 ps at FF, +14.0 ps at TT, +22.2 ps at SS | +2.9 ps at FF, +13.0 at TT, +16.2 at SS |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over at SS, TT, FF in both modes; worst slew 253.4 ps against 320 ps | worst slew 255.0 ps against 320 ps |
-| Port registers against the mean clock arrival | within 30 ps (sign-off 44.5 ps) | core_clk 23.6 ps at most at SS, axi_clk 15.1 ps | core_clk 16.3 ps, axi_clk 13.5 ps |
-| core_clk tree, SS / FF | skew 40 / 23 ps (plan) | insertion 364.1 / 204.4 ps, skew **52.5 / 30.3 ps** (open) | 373.8 / 213.6 ps, skew 41.2 / 30.4 ps |
-| axi_clk tree, SS / FF | mean within 30 ps of core_clk's | insertion 363.8 / 207.2 ps (-0.3 / +2.8), skew 22.4 / 13.8 | 387.9 / 221.1 ps (+14.1 / +7.6), skew 20.3 / 13.1 |
-| Clock slew at TT | 60 ps | 56.9 ps | 37.5 ps |
-| Equivalence, RTL against final netlist | proved | passed (scan_en at 0) | passed |
-| Clock-domain crossings | listed schemes | passed | passed |
-| Placed cells | about 48,000 (estimate), at most 96,000 | 48,469: 1,910 hold cells, 597 clock cells | 50,604: 2,524 hold cells, 1,187 clock cells |
-| Outline | 2:1, long edge north, die 20,950 to 21,160 um2 | core 198.774 x 99.360 um, die 203.094 x 103.680 um (21,057 um2) | the same |
-| Starting utilization | 46% | 46.2% at the floorplan, 47.9% routed | 46.2%, 49.4% routed |
-| Macro area | 2,294 um2 | 2,294.0 um2 | the same |
-| SLVT share | at most 28% of cells | 0.17%; of the flops, 7,593 RVT and 26 SLVT | 0.45% |
-| Static IR drop (estimate) | 3% per rail | VDD 1.92% (13.5 mV), VSS 1.50% (10.5 mV) | VDD 2.31%, VSS 1.84% |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed | the same |
-| Scan | 16 chains, every flop | 15 chains on core_clk, 1 on axi_clk, 7,619 flops, shift simulated through every chain | the same |
-| Four-state reset | no unknown control output | 0 unknown in 1,026 samples | the same |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final database; `check_views.py` passed 25 of 25 | 25 of 25 |
+| Target | Specification | Release 1.2, r20 | Release 1.1, r17 | Release 1.0, r11 |
+|---|---|---|---|---|
+| Function | bit-exact against the reference model | 12 of 12 runs of the patched bench (counter cases added), 24 of 24 gate-level runs | 12 of 12 bench runs on RTL, 24 of 24 gate-level runs | the same |
+| Throughput, 32-bit formats | 1,000 quads per kilocycle | 1,000 | 1,000, also on the final netlist | 1,000 |
+| Throughput, RGBA16 FP16 | 500 quads per kilocycle | 500 | 500, also on the final netlist | 500 |
+| Latency | at most 12 cycles | 9 | 9 | 9 |
+| Coverage | 90% of lines and branches | 100% of 323 lines, 100% of 164 branches | 100% of 318 lines, 100% of 160 branches | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 20 of 20 | 27 of 30 (90%), 20 of 20 | the same |
+| Power at TT, workload | at most 46.0 mW (release 1.1), about 30 mW (plan estimate) | **45.3 mW** (45.330; 46.5 mW with the macros' Liberty leakage), of which 11.0 mW specified macro power | **45.3 mW**, of which 11.0 mW specified macro power | 52.7 mW |
+| Clock network power at TT | at most 4.65 mW, half of release 1.0's | **4.42 mW** (634 cells) | **4.41 mW** (634 cells) | 9.31 mW (1,963 cells) |
+| Setup, func | no negative slack | +9.1 / +139.0 / +181.1 ps | +48.5 ps at SS, +140.5 ps at TT, +181.6 ps at FF | +34.5 / +118.9 / +161.1 ps |
+| Setup, shift | no negative slack | +4,207.0 ps at SS | +4,252.1 ps at SS | +4,229.0 ps at SS |
+| Hold, both modes | no negative slack | +2.5 ps at FF, +4.5 at TT, +7.4 at SS | +4.1 ps at FF, +14.0 ps at TT, +22.2 ps at SS | +2.9 ps at FF, +13.0 at TT, +16.2 at SS |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 255.3 ps against 320 ps | 0 pins over at SS, TT, FF in both modes; worst slew 253.4 ps against 320 ps | worst slew 255.0 ps against 320 ps |
+| Port registers against the mean clock arrival | within 30 ps (sign-off 44.5 ps) | core_clk 21.0 ps, axi_clk 14.3 ps | core_clk 23.6 ps at most at SS, axi_clk 15.1 ps | core_clk 16.3 ps, axi_clk 13.5 ps |
+| core_clk tree, SS / FF | skew 40 / 23 ps (plan) | 365.2 / 205.0 ps, skew **53.3 / 30.6 ps** (open) | insertion 364.1 / 204.4 ps, skew **52.5 / 30.3 ps** (open) | 373.8 / 213.6 ps, skew 41.2 / 30.4 ps |
+| axi_clk tree, SS / FF | mean within 30 ps of core_clk's | 369.2 / 209.9 ps (+4.0 / +4.9), skew 21.5 / 13.5 | insertion 363.8 / 207.2 ps (-0.3 / +2.8), skew 22.4 / 13.8 | 387.9 / 221.1 ps (+14.1 / +7.6), skew 20.3 / 13.1 |
+| Clock slew at TT | 60 ps | 56.9 ps | 56.9 ps | 37.5 ps |
+| Equivalence, RTL against final netlist | proved | passed against the patched RTL's synthesis (scan_en at 0) | passed (scan_en at 0) | passed |
+| Clock-domain crossings | listed schemes | passed, the load's crossing listed | passed | passed |
+| Placed cells | about 48,000 (estimate), at most 96,000 | 49,295: release 1.1's and 826 added by the ECO | 48,469: 1,910 hold cells, 597 clock cells | 50,604: 2,524 hold cells, 1,187 clock cells |
+| Outline | 2:1, long edge north, die 20,950 to 21,160 um2 | as release 1.1 | core 198.774 x 99.360 um, die 203.094 x 103.680 um (21,057 um2) | the same |
+| Starting utilization | 46% | as release 1.1, 48.3% after the ECO | 46.2% at the floorplan, 47.9% routed | 46.2%, 49.4% routed |
+| Macro area | 2,294 um2 | as release 1.1 | 2,294.0 um2 | the same |
+| SLVT share | at most 28% of cells | 0.22% | 0.17%; of the flops, 7,593 RVT and 26 SLVT | 0.45% |
+| Static IR drop (estimate) | 3% per rail | VDD 1.92%, VSS 1.50% | VDD 1.92% (13.5 mV), VSS 1.50% (10.5 mV) | VDD 2.31%, VSS 1.84% |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed | 0 router violations, DRC and LVS passed | the same |
+| Scan | 16 chains, every flop | as release 1.1, shift simulated through every chain | 15 chains on core_clk, 1 on axi_clk, 7,619 flops, shift simulated through every chain | the same |
+| Four-state reset | no unknown control output | 0 unknown in 1,026 samples | 0 unknown in 1,026 samples | the same |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the ECO's database; 25 of 25 | built from the final database; `check_views.py` passed 25 of 25 | 25 of 25 |
 
 Power, IR drop and every timing figure that involves the SRAMs rest on the
 specification's macro power (1.5 mW for each 128x64 macro, 1.0 mW for each
@@ -237,15 +246,18 @@ slew limit in r06; the one at global route keeps 40% of slew.
   loads one (runs/r17).
 - Power and IR drop rest on the specified macro power and typical-only
   SRAM views, so they are estimates.
-- Release 1.2 is not signed off: its release run of `make signoff` from a
-  clean checkout, with `--record` and `--release`, has not been made. Run
-  r19 built the ECO stage by stage on run r18's release 1.1 database, and
-  the ECO's wall time (about 46 minutes) is a sum of stage times.
 - The ECO's setup margin at SS is 9.1 ps (release 1.1: 48.5 ps), on
-  release 1.1's FLAG_PIXELS read path, which passes one more gate.
+  release 1.1's FLAG_PIXELS read path, which passes one more gate (r19,
+  r20).
 - The ECO's route holds release 1.1's clock nets as special nets, which
   drops their non-default spacing against new wires; 23 clock leaf nets
-  were rerouted, and core_clk skew rose from 52.5 to 53.3 ps at SS.
+  were rerouted, core_clk skew rose from 52.5 to 53.3 ps at SS, and the
+  axi_clk tree's mean insertion rose by 5.4 ps, to 4.0 ps after core_clk's
+  (limit 30 ps). The sign-off's routing check holds nets with a
+  non-default rule to the LEF's spacing only, so it does not judge this.
+- The wall times of run r20 (release 1.1 to GDS in 64.9 minutes, the ECO
+  in 23.4) are about half those of runs r17 to r19 on the same thread
+  count; they compare only within a run.
 
 ## Tools
 
@@ -279,25 +291,27 @@ the first core_clk edge after the write edge (Interface specification,
 Counters, and the new rows of Requests that meet). It is an ECO on release
 1.1's routed database: the RTL, testbench, cases, constraints and flow of
 release 1.1 stay as they are, `make` still builds release 1.1, and
-`signoff/tfu.toml` still signs it off (run r18 rebuilt it: SIGNOFF PASS,
-29 checks, every figure equal to r17's). The change is `eco/patches`, which
+`signoff/tfu.toml` still signs it off (runs r18 and r20 rebuilt it: SIGNOFF
+PASS, 29 checks, every figure equal to r17's). The change is `eco/patches`, which
 `make eco-src` applies to copies under `build/eco/src`; the ECO's stages
 are described in the plan, Release 1.2, and `signoff/tfu_eco.toml` signs
 it off with the same locked limits, the patched RTL and bench, and a
 `[frozen]` table against release 1.1's final database.
 
-| Check, run r19 (r18 for the bench rows) | Result |
+| Check, run r20 | Result |
 |---|---|
-| Patched bench | 12 of 12 runs (each release 1.1 case followed by `counter_wrap`, `counter_meet` or `counter_reset`); on release 1.1's RTL the three runs with new cases fail |
+| Patched bench | 12 of 12 runs (each release 1.1 case followed by `counter_wrap`, `counter_meet` or `counter_reset`); on release 1.1's RTL the three runs with new cases fail (run r18) |
 | Coverage, mutants, fault | 323 of 323 lines, 164 of 164 branches; 28 of 30 mutants (93.3%), 20 of 20 in control; the stuck FLAG_PIXELS bit is caught by `counter_wrap` |
 | Patch logic (`eco/delta.v`) | 747 cells; 0 of 16,985 endpoints differ from the patched synthesis in random simulation, 420 proved equal; three faulty copies refused |
 | ECO netlist stage | 826 cells added, 0 removed, 0 start cells moved |
 | ECO route | 1,800 nets (1,345 changed, 455 freed over new cells), 0 violations after 9 iterations; 49,376 held nets unchanged |
-| `signoff/tfu_eco.toml` | 29 checks passed; `goals` failed only on the stale `nets_rerouted` pending row (removed since); `record` pending |
+| `signoff/tfu_eco.toml` | in `make signoff`: SIGNOFF OPEN, 30 checks passed, `record` open; `--record` wrote the figures; `--release`: SIGNOFF PASS, 31 checks passed |
 | Setup / hold | +9.1 ps SS / +2.5 ps FF (release 1.1: +48.5 / +4.1) |
-| Power, IR drop | 45.330 mW (limit 46.0), 1.92% |
+| Power, IR drop | 45.330 mW (limit 46.0; 46.490 mW with the macros' 1.160 mW of Liberty leakage, counted as in release 1.0), 1.92% |
 | Goals | cells_added 826 (max 2,600), cells_removed 0 (1,650), cells_moved 0 (0), nets_rerouted 1,788 (4,000) |
-| Own checks, views | floorplan, SLVT 0.22%, clock tree, scan shift (16 chains), four-state: pass; `make eco-check-views`: pass |
+| `[frozen]` against release 1.1's final database | placement, pins, pin_order, outline, clock_tree: 0 changes each; 17 cells resized |
+| Own checks, views | floorplan, SLVT 0.22%, clock tree, scan shift (16 chains), four-state: pass; `make eco-check-views`: 25 of 25 |
+| Wall time, release 1.1's final database to the ECO's GDS | 23.4 minutes (`make eco-layout`), against 64.9 minutes for release 1.1's rebuild to GDS in the same run |
 
 The patch logic is written on release 1.1's nets rather than copied from
 the patched synthesis, and the route runs in a scratch session in which
@@ -308,7 +322,11 @@ cells did not route (runs/r18).
 ![The area that the ECO changed, beside the AXI slave at the west edge: the added cells green, release 1.1's cells in their layer colours, fill taken out](doc/images/eco_area_r19.png)
 
 The picture is the final database of run r19, drawn by `make eco-picture`
-and reduced to 64 colours. `signoff/pending` lists the ECO's `record`.
+and reduced to 64 colours. The same command on run r20's database drew an
+image with no pixel different (ImageMagick `compare -metric AE`), so the
+picture stands for r20 too. The run record is `runs/r20_release_1_2.rst`,
+and `runs/r19_release_1_2_eco.rst` shows how the patch, the netlist stage
+and the route were built. `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -357,7 +375,8 @@ sign-off ran on 47 of the die's 231 windows, as the command chooses.
 | `make eco-src`, `make eco-bench` | the patched copies of release 1.2 in `build/eco/src`, and the function checks of `signoff/tfu_eco.toml` (lock, design, bench) with the patched model's tests |
 | `make eco-synth`, `eco-patch`, `eco-netlist`, `eco-route`, `eco-final` | the ECO's stages: patched synthesis (`build/eco/synth.v`), patch logic proved against it and its edit list (`build/eco/patch.txt`, `patch_report.txt`; `eco-patch-faults` runs the faulty copies, `eco-diff` lists the changed endpoints), edits, placement and repair on release 1.1's final database, routing of the changed nets around the held ones, and fill, timing swaps, final report and GDS (`build/eco/final.odb`, `final.gds`) |
 | `make eco-layout`, `make eco-signoff` | every ECO stage from release 1.1's final database, timed (`build/eco/wall_time.txt`), and then `signoff run signoff/tfu_eco.toml` and the own checks on the ECO's database; `make signoff` runs both after release 1.1's |
-| `make views OUT=build/eco`, `make eco-check-views`, `make eco-picture` | the hand-off views of the ECO's database in `build/eco/views` and their comparison, and a picture of the area that the ECO changed (`build/eco/eco_area.png`) |
+| `make eco-views` (`make views OUT=build/eco`), `make eco-check-views`, `make eco-picture` | the hand-off views of the ECO's database in `build/eco/views` and their comparison, and a picture of the area that the ECO changed (`build/eco/eco_area.png`) |
+| `make eco-power-breakdown` | the ECO's sign-off power by cell kind and unit (`build/eco/reports/power_breakdown.txt`), after `signoff run signoff/tfu_eco.toml` |
 
 `build/` holds every result and is never committed. ORFS does not follow
 changed settings, so after changing one, clean its stage first
