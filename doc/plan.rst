@@ -813,7 +813,14 @@ The ECO
    DEF entry, every special net, pin, row, track and non-default rule, and
    the object counts equal the input's. The held clock nets lose their
    non-default spacing rule in the scratch session, so a new wire can pass a
-   clock wire at the normal spacing.
+   clock wire at the normal spacing: ``eco/ndr_spacing.py``
+   (``make eco-ndr-spacing``) counted 870 such places in release 1.2's run
+   r20, against 34 in release 1.1. With ``ECO_NDR_GUARD=1`` the stage puts
+   an obstruction over every held wire of a net with a non-default rule
+   from M3 up, grown by the rule's extra spacing and cut back 2 um round
+   every signal port's pin, so new wires keep the rule's spacing (run r21).
+   Release 1.2 was built and released with ``ECO_NDR_GUARD=0``, which stays
+   the default until a release run is made with the guard.
 #. ``eco-final`` runs release 1.1's own timing ECO stage (``flow/eco.tcl``
    and ``flow/eco_apply.tcl``: flavour swaps on the extracted wires), the
    flow's final report and GDS, and the final and typical reports.

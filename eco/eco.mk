@@ -8,6 +8,9 @@ ECO_LOGS    = $(WORK)/logs/asap7/$(TOP)/eco
 ECO_START  ?= $(OUT)/final.odb
 # Threads of the ECO's router, fixed so that its runs repeat exactly
 ECO_ROUTE_THREADS = 8
+# 1: obstructions keep new wires at the non-default spacing of held clock
+# wires (eco/eco_route_nets.tcl); release 1.2's run r20 was made with 0
+ECO_NDR_GUARD ?= 0
 ECO_RTL     = $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'),$(CURDIR)/$(file))
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)"
 
@@ -81,7 +84,7 @@ ECO_ROUTE_FILES = TFU_ECO_CHANGED=$(ECO_RESULTS)/eco_route_changed.txt \
                   TFU_DEF_FULL=$(ECO_RESULTS)/eco_route_full.def \
                   TFU_DEF_ROUTED=$(ECO_RESULTS)/eco_route_routed.def \
                   TFU_DEF_SPLICED=$(ECO_RESULTS)/eco_route_spliced.def \
-                  TFU_DEF_OUT=$(ECO_RESULTS)/eco_route_out.def
+                  TFU_DEF_OUT=$(ECO_RESULTS)/eco_route_out.def TFU_ECO_NDR_GUARD=$(ECO_NDR_GUARD)
 ECO_ROUTE_ORFS  = $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_FILES)
 
 eco-route:
@@ -169,3 +172,12 @@ eco-power-breakdown:
 	rm -f $(ECO)/reports/power_breakdown.txt
 	python3 scripts/power_breakdown.py $(BUILD_DIR)/signoff/tfu_eco/power/instances.tsv $(ECO)/final.odb \
 	  --config signoff/tfu_eco.toml --output $(ECO)/reports/power_breakdown.txt
+
+# Places where a wire runs closer to a clock wire than the clock's non-default rule, on the ECO's database
+.PHONY: eco-ndr-spacing
+eco-ndr-spacing:
+	mkdir -p $(ECO)/reports
+	openroad -python -no_init -no_splash -exit eco/ndr_spacing.py $(ECO)/final.odb \
+	  --changed $(ECO_RESULTS)/eco_route_changed.txt > $(ECO)/reports/ndr_spacing.txt.tmp
+	mv $(ECO)/reports/ndr_spacing.txt.tmp $(ECO)/reports/ndr_spacing.txt
+	cat $(ECO)/reports/ndr_spacing.txt

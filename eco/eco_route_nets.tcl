@@ -174,6 +174,96 @@ if {$odd > 0} {
   error "eco_route_nets: $odd held boxes are odd in both directions, which the router cannot read"
 }
 
+# Guard the non-default spacing of held nets
+# A held net is special, so the router keeps only the LEF's spacing from
+# its wires, and new wires ran beside clock wires closer than their rule's
+# double spacing (eco/ndr_spacing.py). With TFU_ECO_NDR_GUARD = 1, every
+# wire box of a held net that has a non-default rule gets an obstruction
+# on its layer, grown on each side by the rule's spacing less the LEF's,
+# from M3 up, where the cells' pins are not. The obstructions leave out
+# 2 um round every signal port's pin, so that no port pin is covered.
+proc subtract_rect {pieces cut} {
+  lassign $cut cx1 cy1 cx2 cy2
+  set result {}
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    if {$x2 <= $cx1 || $x1 >= $cx2 || $y2 <= $cy1 || $y1 >= $cy2} {
+      lappend result $piece
+      continue
+    }
+    if {$x1 < $cx1} {
+      lappend result [list $x1 $y1 $cx1 $y2]
+    }
+    if {$x2 > $cx2} {
+      lappend result [list $cx2 $y1 $x2 $y2]
+    }
+    set mx1 [expr {max($x1, $cx1)}]
+    set mx2 [expr {min($x2, $cx2)}]
+    if {$y1 < $cy1} {
+      lappend result [list $mx1 $y1 $mx2 $cy1]
+    }
+    if {$y2 > $cy2} {
+      lappend result [list $mx1 $cy2 $mx2 $y2]
+    }
+  }
+  return $result
+}
+set guards 0
+if {[info exists ::env(TFU_ECO_NDR_GUARD)] && $::env(TFU_ECO_NDR_GUARD)} {
+  set port_margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set port_boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        lappend port_boxes [list [expr {[$pin_box xMin] - $port_margin}] [expr {[$pin_box yMin] - $port_margin}] \
+          [expr {[$pin_box xMax] + $port_margin}] [expr {[$pin_box yMax] + $port_margin}]]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {![$net isSpecial] || $rule eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] < 3} {
+          continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+          continue
+        }
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra <= 0} {
+          continue
+        }
+        set pieces [list [list [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+          [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]]
+        foreach near $port_boxes {
+          set pieces [subtract_rect $pieces $near]
+        }
+        foreach piece $pieces {
+          lassign $piece x1 y1 x2 y2
+          odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+          incr guards
+        }
+      }
+    }
+  }
+  if {$guards == 0} {
+    error "eco_route_nets: TFU_ECO_NDR_GUARD is set, and no held net has a wire to guard"
+  }
+}
+puts "eco_route_nets: $guards obstructions guard the non-default spacing of held nets"
+
 # Route the changed nets globally
 # The global router takes capacity only for the boxes of special supply
 # nets, and saw the held nets as free space. The held nets are supply nets

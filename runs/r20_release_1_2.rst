@@ -83,20 +83,15 @@ Setup SS / TT / FF (ps)                +48.5 / +140.5   +9.1 / +139.0
 Hold SS / TT / FF (ps)                 +22.2 / +14.0    +7.4 / +4.5
                                        / +4.1           / +2.5
 Setup, shift, SS (ps)                  +4,252.1         +4,207.0
-Port registers, core_clk / axi_clk     23.6 / 15.1 ps   21.0 / 14.3 ps
-at SS, against 44.5 / 88.9 ps
+Port registers at SS, core / AXI (ps)  23.6 / 15.1      21.0 / 14.3
 Clock slew at TT (ps, limit 60)        56.9             56.9
-core_clk mean insertion / skew, SS     364.1 / 52.5     365.2 / 53.3
-(ps)
+core_clk mean / skew, SS (ps)          364.1 / 52.5     365.2 / 53.3
 core_clk skew, FF (ps)                 30.3             30.6
-axi_clk mean insertion / skew, SS      363.8 / 22.4     369.2 / 21.5
-(ps)
-axi_clk mean less core_clk mean,       -0.3 / +2.8      +4.0 / +4.9
-SS / FF (ps, limit 30)
+axi_clk mean / skew, SS (ps)           363.8 / 22.4     369.2 / 21.5
+axi_clk less core_clk, SS / FF (ps)    -0.3 / +2.8      +4.0 / +4.9
 Worst slew, data (ps, limit 320)       253.4            255.3
 Power at TT (mW, limit 46.0)           45.285           45.330
-Power with the macros' 1.160 mW of     46.445           46.490
-Liberty leakage counted
+Power, with macro leakage (mW)         46.445           46.490
 Clock network power (mW)               4.415            4.421
 IR drop VDD / VSS                      1.92% / 1.50%    1.92% / 1.50%
 Placed cells                           48,469           49,295
@@ -109,7 +104,11 @@ nets rerouted (goal at most 4,000)                      1,788
 =====================================  ===============  ===============
 
 Release 1.1's column is run r17's, which this run's release 1.1 part
-repeated. The worst setup path at SS is release 1.1's FLAG_PIXELS read,
+repeated. Port registers are the largest distance of a port register's
+clock from its tree's mean (sign-off bounds 44.5 ps on core_clk and
+88.9 ps on axi_clk). Power with macro leakage counts the macros' 1.160 mW
+of Liberty leakage as release 1.0 did. ECO cells are the 747 patch cells
+and 27 input buffers. The worst setup path at SS is release 1.1's FLAG_PIXELS read,
 ``counters.flag_pending[2]`` to ``axi_regs.axi_rdata[9]`` (core_clk to
 axi_clk), which now passes one more gate (one AO22 of the read data's
 select). The worst hold path at every corner is a scan link between two
@@ -129,8 +128,7 @@ Clock network             634     4.415    634     4.421
 Repair buffers            3,413   5.398    3,433   5.402
 Hold cells                1,910   0.454    1,942   0.455
 Port buffers              1,446   0.391    1,446   0.393
-ECO patch cells and       0       0        774     0.025
-input buffers
+ECO cells                 0       0        774     0.025
 Synthesis logic           33,447  8.911    33,447  8.915
 Macros                    9       11.639   9       11.639
 Total                             45.285           45.330
@@ -151,6 +149,17 @@ were refused. ``make eco-views`` built every hand-off view of the ECO's
 database (each timing model in a session of its own) and
 ``make eco-check-views`` passed 25 of 25 checks.
 
+Further DRC windows
+-------------------
+
+The sign-off's DRC deck runs on 47 of the die's 231 windows of 10 um,
+drawn by a seed. After the release, ``signoff run signoff/tfu_eco.toml
+--only drc --seed N`` ran with seeds 1 to 4 on r20's database, each with
+its own ``--out``: each passed (0 violations outside the rules that stock
+blocks break, SIGNOFF PARTIAL as a partial run). How far their windows
+overlap each other and the release run's was not worked out, so the share
+of the die that the five draws covered is not known.
+
 Open
 ----
 
@@ -162,6 +171,10 @@ Open
   (limit 30 ps); the cause was not traced further than these reroutes,
   which lie at the AXI slave. The sign-off's routing check holds nets with
   a non-default rule to the LEF's spacing, not to the rule's.
+  ``eco/ndr_spacing.py``, written after this run, finds 870 places on r20's
+  database where a wire runs beside a clock wire closer than the rule
+  (846 of them with a net that the ECO routed), against 34 on release
+  1.1's; run r21 tried a fix.
 - The core_clk skew miss of release 1.1 (52.5 / 30.3 ps against the plan's
   40 / 23 ps) belongs to the frozen base and was not worked on.
 - Power and IR drop rest on the specified macro power and typical-only

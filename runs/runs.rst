@@ -178,3 +178,11 @@ written by ``signoff run --record``.
      - 0
      - 0 (drc passed)
      - 7,153.1
+   * - r21 trial of ``ECO_NDR_GUARD=1`` on copies of r20's build (not a release)
+     - ECO route, final stages, GDS, ``signoff/tfu_eco.toml`` (trials A and B)
+     - +8.8 (SS, trial B)
+     - 0
+     - +2.8 (FF, trial B)
+     - 0
+     - 0 (drc passed)
+     - 7,153.1

@@ -250,11 +250,19 @@ slew limit in r06; the one at global route keeps 40% of slew.
   release 1.1's FLAG_PIXELS read path, which passes one more gate (r19,
   r20).
 - The ECO's route holds release 1.1's clock nets as special nets, which
-  drops their non-default spacing against new wires; 23 clock leaf nets
-  were rerouted, core_clk skew rose from 52.5 to 53.3 ps at SS, and the
-  axi_clk tree's mean insertion rose by 5.4 ps, to 4.0 ps after core_clk's
-  (limit 30 ps). The sign-off's routing check holds nets with a
-  non-default rule to the LEF's spacing only, so it does not judge this.
+  drops their non-default spacing against new wires. In release 1.2 (run
+  r20) `make eco-ndr-spacing` finds 870 places where a wire runs beside a
+  clock wire closer than its rule's double spacing (none closer than the
+  LEF's), against 34 in release 1.1; core_clk skew rose from 52.5 to
+  53.3 ps at SS, and the axi_clk tree's mean insertion rose by 5.4 ps, to
+  4.0 ps after core_clk's (limit 30 ps). The sign-off's routing check holds
+  nets with a non-default rule to the LEF's spacing only, so it does not
+  judge this. Run r21 tried obstructions over the held clock wires
+  (`ECO_NDR_GUARD=1`): 34 places, all on M2 as in release 1.1, skew
+  52.7 ps, and SIGNOFF PASS on a trial sign-off (see
+  `runs/r21_eco_ndr_guard.rst`). The guard is not the default, since
+  release 1.2 was released without it; making it the default asks for a
+  new release run.
 - The wall times of run r20 (release 1.1 to GDS in 64.9 minutes, the ECO
   in 23.4) are about half those of runs r17 to r19 on the same thread
   count; they compare only within a run.
@@ -376,6 +384,7 @@ sign-off ran on 47 of the die's 231 windows, as the command chooses.
 | `make eco-synth`, `eco-patch`, `eco-netlist`, `eco-route`, `eco-final` | the ECO's stages: patched synthesis (`build/eco/synth.v`), patch logic proved against it and its edit list (`build/eco/patch.txt`, `patch_report.txt`; `eco-patch-faults` runs the faulty copies, `eco-diff` lists the changed endpoints), edits, placement and repair on release 1.1's final database, routing of the changed nets around the held ones, and fill, timing swaps, final report and GDS (`build/eco/final.odb`, `final.gds`) |
 | `make eco-layout`, `make eco-signoff` | every ECO stage from release 1.1's final database, timed (`build/eco/wall_time.txt`), and then `signoff run signoff/tfu_eco.toml` and the own checks on the ECO's database; `make signoff` runs both after release 1.1's |
 | `make eco-views` (`make views OUT=build/eco`), `make eco-check-views`, `make eco-picture` | the hand-off views of the ECO's database in `build/eco/views` and their comparison, and a picture of the area that the ECO changed (`build/eco/eco_area.png`) |
+| `make eco-ndr-spacing` | the places where a wire runs closer to a clock wire than the clock's non-default rule, on the ECO's database (`build/eco/reports/ndr_spacing.txt`); `make eco-route ECO_NDR_GUARD=1` routes the ECO with obstructions that keep that spacing (run r21) |
 | `make eco-power-breakdown` | the ECO's sign-off power by cell kind and unit (`build/eco/reports/power_breakdown.txt`), after `signoff run signoff/tfu_eco.toml` |
 
 `build/` holds every result and is never committed. ORFS does not follow
