@@ -220,9 +220,11 @@ slew limit in r06; the one at global route keeps 40% of slew.
   moves by 6.2 ps (standard deviation), up to 26 ps (runs/r17). No further
   attempt was made on it. Hold is met at every corner with fewer hold cells
   than in release 1.0.
-- The ECO stage cannot add cells or route. It swaps cell flavours only,
+- Release 1.1's timing ECO stage (`make eco`, also run as release 1.2's
+  `eco-final`) cannot add cells or route. It swaps cell flavours only,
   LVT to SLVT for setup and to RVT for hold, so a miss that swaps cannot
-  mend goes back to the earlier stages.
+  mend goes back to the earlier stages. Release 1.2's functional ECO
+  stages (`eco/`) add cells and route them.
 - The repair margin at global route stays one figure (40% of slew). The
   measured gap by net class (runs/r15) asks 35 to 40% for the repair
   buffers' high-fanout nets, where the slow nets are, and 13 to 30% for
@@ -287,10 +289,13 @@ placement, the floorplan check, the scan shift simulation on the placed
 netlist, `signoff --early` on the placed database, the project's pytest
 tests, and release 1.2's `make eco-bench` (the lock, design and bench
 checks of `signoff/tfu_eco.toml` on the patched copies, and the patched
-model's 17 tests). With an empty HOME on 8 threads it passed in a clean
-clone of commit 54eff6c in 19 minutes; the later commits change only
-documents. Release 1.1's commits 1790da0 and 310453f passed it in 17 and 10
-minutes, before the ECO checks were added.
+model's 17 tests). With an empty HOME on 8 threads it passed in clean
+clones of commit f8a1ccb (release 1.2's record) in 13.5 minutes and of
+commit 65f2038 (the spacing count and trial) in 9.9 minutes; the later
+commits change only documents. It passed for commit 54eff6c in 19 minutes
+in an earlier session, on a machine that ran the flow about half as fast.
+Release 1.1's commits 1790da0 and 310453f passed it in 17 and 10 minutes,
+before the ECO checks were added.
 
 ## Release 1.2
 
