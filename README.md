@@ -35,7 +35,13 @@ database gave SIGNOFF PASS with 31 checks passed, `lock` and `record`
 among them. Every own check passed on both databases, and the
 hand-off views of the ECO's database passed `make eco-check-views`.
 Release 1.2 is **signed off** on run r20. The core_clk skew target of the
-plan stays missed, as in release 1.1 (see Open).
+plan stays missed, as in release 1.1 (see Open). The later commits add the
+record, documents, two reports (the ECO's cells in the power breakdown, and
+a count of wires closer to clock wires than their rule) and the route's
+optional clock-spacing guard of run r21, which is off by default; with it
+off the route script differs from r20's only by a log line and a procedure
+that is not called, and `make signoff` has not been run again at the later
+commits.
 
 Release 1.1 is run r17, built from the frozen RTL of commit 47a1276. Its
 `make signoff` ran once, uninterrupted, from a clean checkout of commit
