@@ -250,9 +250,11 @@ For format 6, beat 0 carries R in bits 15:0 and G in bits 31:16 of each
 position, and beat 1 carries B and A in the same places.
 
 ``tex_ready`` is low until the quad's request has been accepted and its
-control is ready inside the block, for both beats of format 6. It is also
-held low by the backlog rule (see Flow control, latency and throughput), and
-at two lanes in every second cycle of a word.
+control is ready inside the block, for both beats of format 6. A quad's first
+texel word is accepted on the fourth edge after the edge that accepts its
+request at the earliest. ``tex_ready`` is also held low by the backlog rule
+(see Flow control, latency and throughput), and at two lanes in every second
+cycle of a word.
 
 Formats and keys
 ================
@@ -418,9 +420,14 @@ Format 6, quads per 1,000 cycles                 500         250
 
 The latency bound holds for every quad for which ``res_ready`` is high in
 every cycle from the edge that accepts its last texel word until its result
-is accepted. The throughput holds with requests and texel words offered in
-every cycle and ``res_ready`` held high. The workload run measures it as
-1,000 x (results - 1) / (cycles from the first result to the last).
+is accepted. The latency with no result waiting ahead holds for every quad
+for which ``res_ready`` has been high in every cycle since the last edge after
+which every quad with all its texel words accepted had its result accepted.
+The throughput holds with requests and texel words offered in every cycle and
+``res_ready`` held high. A stream that mixes formats takes one texel word a
+cycle at four lanes and one every two cycles at two lanes. The workload run
+measures the throughput as 1,000 x (results - 1) / (cycles from the first
+result to the last).
 
 Registers
 =========
@@ -693,8 +700,10 @@ E0                 The ready and valid outputs of the domain fall right after
                    E0. The logic still runs on this edge.
 E1 to R0           The logic is cleared on every edge, and the data outputs
                    are zero right after E1.
-R1                 The logic runs again. Ready and valid outputs can rise right
-                   after R1 and no earlier.
+R1                 The logic runs again. ``req_ready`` (core) or
+                   ``axi_awready``, ``axi_wready`` and ``axi_arready`` (AXI)
+                   are high right after R1, unless R1 is E0 of a new reset.
+                   No ready or valid output rises earlier.
 R2                 The earliest edge that can accept a transfer.
 =================  ============================================================
 
